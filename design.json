@@ -1,0 +1,48 @@
+{
+  "top": "trap_engine",
+  "files": [
+    "rtl/clock_gate.sv",
+    "rtl/reset_tree.sv",
+    "rtl/reg_port.sv",
+    "rtl/ingest.sv",
+    "rtl/line_sequencer.sv",
+    "rtl/lb_bank.sv",
+    "rtl/line_buffer.sv",
+    "rtl/window_xbar.sv",
+    "rtl/window.sv",
+    "rtl/neighbor_test.sv",
+    "rtl/max_tree.sv",
+    "rtl/decision_array.sv",
+    "rtl/output_stage.sv",
+    "rtl/trap_engine.sv"
+  ],
+  "inc": [],
+  "clocks": [{"port": "clk", "period_ns": 1.0, "target_ns": 1.0}],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "trap_engine_tb",
+    "files": ["tb/trap_engine_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=stalls +seed=1 +stall_in=30 +stall_out=30",
+      "+test=radius1",
+      "+test=settings",
+      "+test=onelines +seed=2 +stall_out=40",
+      "+test=late",
+      "+test=reset +seed=3",
+      "+test=framing",
+      "+test=regs",
+      "+test=snapshot +seed=4 +stall_out=20"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/trap_model.py",
+  "macros": ["fakeram_256x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/trap_engine/setup.tcl", "sdc": ["constraints/trap_engine_func.sdc", "constraints/trap_engine_shift.sdc"]},
+  "goal": {"figure": "bench_pixels_per_cycle", "claimed": 2.0},
+  "lineage": {"kind": "own", "documents": ["Synthesis of Asynchronous Systems from Data Flow Specifications"]}
+}

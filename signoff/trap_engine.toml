@@ -1,0 +1,29 @@
+# Sign-off configuration of the flat trapping engine
+include = "signoff/trap_engine.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/trap_engine/1_synth.v"
+odb = "build/trap_engine/7_final.odb"
+gds = "build/trap_engine/7_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/trap_engine_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/trap_engine_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are stitched by placement after global placement"
+
+[power]
+workload = "test=workload"
