@@ -10,11 +10,11 @@ gds = "build/trap_engine/7_final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/trap_engine_func.sdc"]
+sdc = ["constraints/func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/trap_engine_shift.sdc"]
+sdc = ["constraints/shift.sdc"]
 
 [[macro]]
 name = "fakeram_256x64"
