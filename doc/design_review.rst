@@ -7,7 +7,8 @@ working concrete cases through it: ordinary operation, limits, errors and mode
 changes, and the area, timing, routing and power budgets. Each fault below was
 shown with a failing case and led to the fix now in *Trapping engine plan* and
 *Trapping engine interface*. Rows R1 to R11 come from the review of the plan,
-and rows C1 to C4 from the review of the changes that followed it.
+rows C1 to C4 from a second reading of the plan, and row D1 from the review of
+the row word change made after the first full simulation runs.
 
 The "covered by" column names the testbench run (by its ``+test`` name) or
 the flow run that exercises each case. It states no result. The status of
@@ -100,6 +101,12 @@ C4   minor    Reset while ``reg_req`` and ``reg_ack`` are  The master drops ``re
               still holding ``reg_req`` after reset gets
               its access done twice, and a repeated write
               replaces the reset value.
+D1   serious  With two row word registers a word captured  A third row word entry per row and plane.  assertions           open
+              while both are full waits in the capture     A read is issued only while at most two    ``a_read_latency``
+              register, so a read reaches the window later words are held or in flight, so the        and ``a_entry_free``
+              than edge 3. A probe counted 412 such cycles capture register always hands its word on  in every bench run
+              in the stall-free workload and up to 13,789  at edge 3.
+              with 50% stalls on both sides.
 ==== ======== ============================================ ========================================== ==================== ======
 
 The review also recomputed the following and found them sound: the density

@@ -281,7 +281,7 @@ Addr   Name             Fields                                    Reset      Acc
 ====== ================ ========================================= ========== ======
 
 The reset weights are w_C = 0x50, w_M = 0x60, w_Y = 0x20 and w_K = 0xFF. With
-the default ``NEIGHBORS`` of 20, ``ID`` reads 0x54520114.
+``NEIGHBORS`` at its built value of 16, ``ID`` reads 0x54520110.
 
 Field rules
 -----------

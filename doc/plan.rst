@@ -61,9 +61,10 @@ Unit                 Job
                      word per plane.
 ``window_xbar``      Five 4:4 rotators, one per plane, that map slots onto
                      window rows 0 to 3, with their capture registers.
-``window``           Row word registers (double buffered) and a 5-row by
-                     6-column window per plane (C, M, Y, K, density), with
-                     row and column masks. Row 4 is the live line.
+``window``           Three row word registers per row, loaded and used in
+                     turn, and a 5-row by 6-column window per plane (C, M,
+                     Y, K, density), with row and column masks. Row 4 is
+                     the live line.
 ``decision_array``   For each of the two output pixels, ``NEIGHBORS``
                      instances of ``neighbor_test`` and one ``max_tree`` per
                      colorant.
@@ -136,7 +137,7 @@ Index    dy² + dx²  Offsets (dy, dx)
 ======== ========== ========================================================
 
 Radius 1 uses indices 0 to 7, the 3x3 square. Radius 2 uses the first
-``NEIGHBORS`` entries. The default of 20 is the 5x5 window less its corners,
+``NEIGHBORS`` entries. A value of 20 is the 5x5 window less its corners,
 12 stops at squared distance 4 and 24 is the whole window. A value between
 these takes a prefix of the next group in the order above (16 adds
 (-2,-1) (-2,1) (-1,-2) (-1,2), for example). Since ``NEIGHBORS`` is at least
@@ -199,7 +200,25 @@ Size and NEIGHBORS
 The decision array holds 2 x ``NEIGHBORS`` neighbour tests and eight max
 trees of ``NEIGHBORS`` + 1 inputs (P and its neighbours). It is the only unit
 that grows with ``NEIGHBORS``, and it moves the cell count most. The planned
-value is 20, and 12 to 24 are accepted with the same throughput. The ID
+value was 20, and 12 to 24 are accepted with the same throughput. The block is
+built with the value that brings the synthesized cell count nearest the
+estimate of 50,000 cells, which is 16. The counts below come from the flow's
+synthesis script (yosys, flat, ASAP7 LVT at the slow corner) on the RTL with
+two row word entries per row, before the third entry added 264 cells:
+
+============= ============== ==========================
+``NEIGHBORS`` Cells          Difference from 50,000
+============= ============== ==========================
+12            46,290         -3,710
+16            49,415         -585
+20            51,577         +1,577
+24            54,992         +4,992
+============= ============== ==========================
+
+With 16, radius 2 uses the twelve offsets up to squared distance 4 and the
+first four of squared distance 5, (-2,-1) (-2,1) (-1,-2) (-1,2). Note that
+this set is not symmetric: the four offsets at squared distance 5 below the
+centre are left out. The ID
 register reports the value built.
 
 
@@ -325,8 +344,9 @@ Phase  Bank activity
 
 One read per bank per frame matches the rate of a window row (one word of
 eight pixels per four steps), and one write of five words per frame matches
-the input rate of four beats. Reads run a few words ahead of the step into the double-buffered
-row word registers, and writes follow the gather. A slot with nothing to do in
+the input rate of four beats. Reads run up to three words ahead of the step,
+one for each of the three row word entries of a row, and writes follow the
+gather. A slot with nothing to do in
 its phase is skipped. Word w of line y-4 is read before word w of line
 y is written into the same slot, because the read runs ahead of the window and
 the write waits for four beats of line y.
@@ -367,12 +387,21 @@ Edge   What happens                                        Where
        240 ps later (218 ps typical, 10% derate)
 2      capture register samples ``rd_out`` through the     centre, beside the
        4:1 rotation mux                                    plane's banks
-3      row word register (double buffered)                 window
+3      row word register (a free one of three entries)     window
 4, 5   word unpacked into the window columns               window
 ====== =================================================== ==================
 
 The wire from the farthest bank lies in the cycle from edge 1 to edge 2 and
 cannot get a stage of its own, so the floorplan is built around it.
+
+The capture register never holds a word. A read is issued only while at most
+two words are held or in flight for a window row, so the entry it fills is
+free whatever the steps do meanwhile. Two entries would not be enough at full
+rate, because a read decided when an entry frees may wait three cycles for its
+phase and then takes four edges to arrive, while the other entry lasts only
+four steps. Assertions in the RTL check that every read enters a row word
+entry at edge 3 and that the capture registers load only in the cycle after a
+read.
 
 
 Reset

@@ -19,6 +19,9 @@ BAND = 0x10
 INTENSITY = 0x14
 RADIUS = 0x18
 FLUSH_IDLE = 0x1C
+
+# NEIGHBORS of the built block
+NEIGHBORS = 16
 ID_BASE = 0x5452_0100
 
 # register operations in reg.hex
@@ -87,7 +90,7 @@ def pixels_beat(lane0, lane1):
 # register file
 
 class RegisterFile:
-    def __init__(self, neighbors=20):
+    def __init__(self, neighbors=NEIGHBORS):
         self.neighbors = neighbors
         self.reset()
 
@@ -146,7 +149,7 @@ def density(pixel, weights):
     return min(255, (weighted + 128) >> 8)
 
 
-def neighbour_offsets(radius, neighbors=20):
+def neighbour_offsets(radius, neighbors=NEIGHBORS):
     if not 12 <= neighbors <= 24:
         raise ValueError(f"NEIGHBORS {neighbors} outside 12 to 24")
     window = [(dy, dx) for dy in range(-2, 3) for dx in range(-2, 3) if (dy, dx) != (0, 0)]
@@ -177,7 +180,7 @@ def scale(centre, spread, intensity):
     return tuple(p + (((s - p) * intensity + 128) >> 8) for p, s in zip(centre, spread))
 
 
-def trap_lines(lines, settings, neighbors=20):
+def trap_lines(lines, settings, neighbors=NEIGHBORS):
     """Return (spread, output) pixel lines of one strip."""
     height = len(lines)
     densities = [[density(pixel, settings.weights) for pixel in line] for line in lines]
@@ -313,7 +316,7 @@ def check_operations(beats, operations):
         previous = operation
 
 
-def run_case(beats, operations, neighbors=20):
+def run_case(beats, operations, neighbors=NEIGHBORS):
     """Expected output beats (with reset markers) and register read values of one case."""
     check_operations(beats, operations)
     registers = RegisterFile(neighbors)
@@ -404,7 +407,7 @@ def read_case(directory):
     return beats, operations
 
 
-def check_case(directory, neighbors=20):
+def check_case(directory, neighbors=NEIGHBORS):
     """Compare a case's out.hex and read data with the model; return a list of differences."""
     beats, operations = read_case(directory)
     result = run_case(beats, operations, neighbors)

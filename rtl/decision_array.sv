@@ -5,7 +5,7 @@
 // the qualifying neighbours then go through one max tree per colorant. The
 // centre, framing flags and intensity travel alongside with the same delay.
 module decision_array #(
-  parameter int NEIGHBORS = 20
+  parameter int NEIGHBORS = 16
 ) (
   input  logic          clk,
   input  logic          rst,

@@ -31,8 +31,8 @@ module line_sequencer #(
   output logic        word_complete,
   output logic        capture_enable,
   output logic [7:0]  capture_slots,
-  output logic [1:0]  entry_load,
-  output logic        entry_select,
+  output logic [2:0]  entry_load,
+  output logic [2:0]  entry_select,
   output logic [1:0]  pair_select,
   output logic        step,
   output logic        token_emit,
@@ -303,8 +303,10 @@ module line_sequencer #(
   // reads
   // A read is decided at the end of phase 2, launched at the banks at the
   // end of phase 3, sampled at the end of phase 0 and captured at the end
-  // of phase 1. Up to three words may be held between the decision and the
-  // last step that uses them: two row words and the capture register.
+  // of phase 1, and the word enters a row word entry at the end of phase 2.
+  // At most three words are held between the decision and the last step
+  // that uses them, one per row word entry, so every captured word finds a
+  // free entry at the next edge whether or not the steps stall.
   logic [1:0] outstanding;
   logic       read_decide;
   logic       word_release;
@@ -351,28 +353,35 @@ module line_sequencer #(
   end
 
   // capture register and row words
-  logic captured;
-  logic move;
-  logic entry_tail;
+  // The three entries form a ring, loaded and used in turn (one-hot
+  // pointers).
+  logic       captured;
+  logic [2:0] entry_tail;
 
-  assign move = captured && (words != 2'd2);
-  assign entry_load[0] = move && !entry_tail;
-  assign entry_load[1] = move && entry_tail;
+  assign entry_load = captured ? entry_tail : 3'b000;
   assign pair_select = column[1:0];
 
   always_ff @(posedge clk) begin
     if (rst) begin
       captured <= 1'b0;
       words <= '0;
-      entry_tail <= 1'b0;
-      entry_select <= 1'b0;
+      entry_tail <= 3'b001;
+      entry_select <= 3'b001;
     end else begin
-      captured <= capture_enable || (captured && !move);
-      words <= words + 2'(move) - 2'(word_release);
-      entry_tail <= entry_tail ^ move;
-      entry_select <= entry_select ^ word_release;
+      captured <= capture_enable;
+      words <= words + 2'(captured) - 2'(word_release);
+      if (captured) begin
+        entry_tail <= {entry_tail[1:0], entry_tail[2]};
+      end
+      if (word_release) begin
+        entry_select <= {entry_select[1:0], entry_select[2]};
+      end
     end
   end
+
+  // fixed read latency
+  a_read_latency : assert property (@(posedge clk) disable iff (rst) (entry_load != 3'b000) == $past(read_launch, 3));
+  a_entry_free : assert property (@(posedge clk) disable iff (rst) !captured || words != 2'd3);
 
   // write gather and writes
   // The gather takes each pair from the window's live row one edge after

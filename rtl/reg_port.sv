@@ -4,7 +4,7 @@
 // reg_ack rises with the read data. reg_ack follows the registered reg_req,
 // so it falls one edge after reg_req is seen low.
 module reg_port #(
-  parameter int NEIGHBORS = 20
+  parameter int NEIGHBORS = 16
 ) (
   input  logic        clk,
   input  logic        rst,

@@ -1,6 +1,6 @@
 // Color-plane trapping engine: two CMYK pixels per cycle in and out
 module trap_engine #(
-  parameter int NEIGHBORS = 20
+  parameter int NEIGHBORS = 16
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -119,8 +119,8 @@ module trap_engine #(
   logic        word_complete;
   logic        capture_enable;
   logic [7:0]  capture_slots;
-  logic [1:0]  entry_load;
-  logic        entry_select;
+  logic [2:0]  entry_load;
+  logic [2:0]  entry_select;
   logic [1:0]  pair_select;
   logic        step;
   logic        tag_emit;
@@ -205,6 +205,14 @@ module trap_engine #(
     .capture_slots    (capture_slots),
     .captured_words   (captured_words)
   );
+
+  // A capture register may load only in the cycle after a read of every
+  // bank, because rd_out is unknown otherwise. The check uses the bank pins.
+  for (genvar p = 0; p < 5; p++) begin : g_capture_check
+    for (genvar s = 0; s < 4; s++) begin : g_slot
+      a_capture_after_read : assert property (@(posedge clk) disable iff (rst) !capture_enable || $past(u_line_buffer.g_plane[p].g_slot[s].u_bank.ce && !u_line_buffer.g_plane[p].g_slot[s].u_bank.we));
+    end
+  end
 
   // window
   logic          token_valid;

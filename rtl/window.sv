@@ -1,14 +1,14 @@
-// Window: double-buffered row words and the 5-row by 6-column pixel window
-// of each plane. Every step shifts each row two columns left and brings in
-// one pixel pair, taken from the row word in use for rows 0 to 3 and from
-// the live beat for row 4, and loads the token tags with it.
+// Window: three row word entries per row and the 5-row by 6-column pixel
+// window of each plane. Every step shifts each row two columns left and
+// brings in one pixel pair, taken from the row word in use for rows 0 to 3
+// and from the live beat for row 4, and loads the token tags with it.
 module window (
   input  logic          clk,
   input  logic          rst,
   input  logic          scan_en,
   input  logic [1279:0] captured_words,
-  input  logic [1:0]    entry_load,
-  input  logic          entry_select,
+  input  logic [2:0]    entry_load,
+  input  logic [2:0]    entry_select,
   input  logic [1:0]    pair_select,
   input  logic          step,
   input  logic [79:0]   live_pixels,
@@ -40,10 +40,10 @@ module window (
   for (genvar p = 0; p < 5; p++) begin : g_plane
     // row words
     for (genvar r = 0; r < 4; r++) begin : g_row
-      logic [63:0] row_word [2];
+      logic [63:0] row_word [3];
       logic [63:0] word_in_use;
 
-      for (genvar e = 0; e < 2; e++) begin : g_entry
+      for (genvar e = 0; e < 3; e++) begin : g_entry
         logic        entry_clk;
         logic [63:0] word;
 
@@ -62,7 +62,7 @@ module window (
         assign row_word[e] = word;
       end
 
-      assign word_in_use = entry_select ? row_word[1] : row_word[0];
+      assign word_in_use = ({64{entry_select[0]}} & row_word[0]) | ({64{entry_select[1]}} & row_word[1]) | ({64{entry_select[2]}} & row_word[2]);
       assign incoming[p][r] = word_in_use[pair_select*16 +: 16];
     end
 

@@ -3,8 +3,8 @@
 // whose read is being captured, decoded per row one edge early so that the
 // select settles long before the bank data arrives. The capture registers
 // load only in the cycle after a read, because a bank's output is unknown
-// after a cycle without one, and they hold their word until a row word
-// register is free.
+// after a cycle without one, and the window takes their word at the next
+// edge.
 module window_xbar (
   input  logic          clk,
   input  logic          rst,

@@ -3,7 +3,7 @@
 
 module trap_engine_tb;
 
-  localparam int NEIGHBORS = 20;
+  localparam int NEIGHBORS = 16;
   localparam logic [31:0] ID_VALUE = {16'h5452, 8'h01, 8'(NEIGHBORS)};
   localparam int IN_DEPTH = 1 << 20;
   localparam int OUT_DEPTH = 1 << 20;
