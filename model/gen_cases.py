@@ -149,6 +149,55 @@ def add_edge_pairs(rng, lines, settings, count):
     return placed
 
 
+def add_close_maxima(rng, lines, settings, count):
+    """Centres with two qualifying neighbours whose largest colorant differs by one, an even value and
+    the next odd one, so that every compare in a max tree is tested at its least significant bit."""
+    height = len(lines)
+    offsets = model.neighbour_offsets(settings.radius)
+    used = set()
+    placed = 0
+    for number in range(20 * count):
+        if placed == count:
+            break
+        pair = edge_pair(rng, settings, None, None, None)
+        if pair is None:
+            continue
+        centre, neighbour = pair
+        weights = settings.weights
+        colorant = placed % 4
+        if centre[colorant] > 252:
+            continue
+        value = rng.randrange(centre[colorant] + 1, 254) & ~1
+        if value <= centre[colorant]:
+            continue
+        lower, upper = list(neighbour), list(neighbour)
+        lower[colorant], upper[colorant] = value, value + 1
+        lower, upper = tuple(lower), tuple(upper)
+        centre_density = model.density(centre, weights)
+        if not all(model.qualifies(centre, centre_density, pixel, model.density(pixel, weights), settings)
+                   for pixel in (lower, upper)):
+            continue
+        for _ in range(300):
+            first, second = rng.sample(offsets, 2)
+            y, x = rng.randrange(height), rng.randrange(8, LINE_PIXELS - 18)
+            spots = [(y, x), (y + first[0], x + first[1]), (y + second[0], x + second[1])]
+            if not all(0 <= row < height for row, _ in spots):
+                continue
+            area = {(row, column)
+                    for row in range(y - 4, y + 5)
+                    for column in range(x - 4, x + 5)
+                    if 0 <= row < height}
+            if area & used or any(lines[row][column] != PAPER for row, column in area):
+                continue
+            lines[y][x] = centre
+            lines[spots[1][0]][spots[1][1]] = lower if placed % 2 else upper
+            lines[spots[2][0]][spots[2][1]] = upper if placed % 2 else lower
+            used |= area
+            placed += 1
+            break
+    return placed
+
+
 def border_chain(rng, palette, settings):
     """Light, dark and darker colours with a qualifying colour edge between each neighbouring pair."""
     def darker_edge(dark, light):
@@ -176,6 +225,7 @@ def make_image(rng, height, settings):
         lines.append(stripe_line(rng, stripes, y))
     add_details(rng, lines, palette)
     assert add_edge_pairs(rng, lines, settings, 4 * 6) >= 12
+    add_close_maxima(rng, lines, settings, 12 * len(lines))
 
     # Strip borders get a qualifying edge in the first and last two columns of every line, and
     # the last word gets random pixels so that it differs in every line and plane. One of them
@@ -367,8 +417,14 @@ def finish(case):
 
 def workload():
     case = Case("workload", 101)
-    case.write(FLUSH_IDLE, 0)
-    for height in (5, 4, 3):
+
+    # The job opens with a strip cut short on column 960, and the next strip comes after its pad
+    # line but within the idle limit. The sequencer must wait for it there, because a flush would
+    # leave a line-long bubble in the output. FLUSH_IDLE drops to 0 before the first output beat.
+    lines = case.image(1)
+    case.send(lines, stop=960 + 1)
+    case.strip(5, delay=160, during={200: lambda: case.write(FLUSH_IDLE, 0)})
+    for height in (4, 3):
         case.strip(height)
     case.read(STATUS)
     return case
