@@ -42,7 +42,7 @@
   "model": "model/trap_model.py",
   "macros": ["fakeram_256x64"],
   "platform": "asap7",
-  "flow": {"config": "flow/trap_engine/setup.tcl", "sdc": ["constraints/func.sdc", "constraints/shift.sdc"]},
+  "flow": {"config": "flow/trap_engine/setup.tcl", "sdc": ["constraints/func.sdc"]},
   "goal": {"figure": "bench_pixels_per_cycle", "claimed": 2.0},
   "lineage": {"kind": "own", "documents": ["Synthesis of Asynchronous Systems from Data Flow Specifications"]}
 }

@@ -1,0 +1,111 @@
+# Implementation flow of trap_engine
+
+DESIGN ?= trap_engine
+BUILD_DIR ?= build/$(DESIGN)
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+SDC_FILE ?= constraints/func.sdc
+FLOW_DIR := flow
+THREADS := 8
+
+export DESIGN BUILD_DIR RTL_FILES SDC_FILE FLOW_DIR
+
+OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
+LIBRARY := $(sort $(wildcard $(FLOW_DIR)/lib/*.tcl))
+SETUP := $(FLOW_DIR)/$(DESIGN)/setup.tcl
+HASH := $(BUILD_DIR)/hash
+LOG := $(BUILD_DIR)/logs
+
+SYNTH := $(BUILD_DIR)/1_synth.v
+FLOORPLAN := $(BUILD_DIR)/2_floorplan.odb
+PLACE := $(BUILD_DIR)/3_place.odb
+CTS := $(BUILD_DIR)/4_cts.odb
+GRT := $(BUILD_DIR)/5_grt.odb
+ROUTE := $(BUILD_DIR)/6_route.odb
+FINAL := $(BUILD_DIR)/7_final.odb
+GDS := $(BUILD_DIR)/7_final.gds
+
+.PHONY: all synth floorplan place cts grt route final ci-flow check-floorplan clean FORCE
+.PHONY: test model-test cases-check bench early signoff
+all: final
+synth: $(SYNTH)
+floorplan: $(FLOORPLAN)
+place: $(PLACE)
+cts: $(CTS)
+grt: $(GRT)
+route: $(ROUTE)
+final: $(GDS)
+
+# Each stage depends on a hash of its inputs that changes only with their content.
+$(HASH)/%.sha256: FORCE
+	@$(FLOW_DIR)/lib/stage_hash.sh $@ $(filter-out FORCE,$^)
+
+$(HASH)/synth.sha256: $(FLOW_DIR)/stages/synth.tcl $(FLOW_DIR)/lib/platform.tcl $(SETUP) $(RTL_FILES)
+$(HASH)/floorplan.sha256: $(FLOW_DIR)/stages/floorplan.tcl $(FLOW_DIR)/$(DESIGN)/floorplan.tcl $(LIBRARY) $(SETUP) $(SDC_FILE) $(SYNTH)
+$(HASH)/place.sha256: $(FLOW_DIR)/stages/place.tcl $(LIBRARY) $(SETUP) $(SDC_FILE) $(FLOORPLAN)
+$(HASH)/cts.sha256: $(FLOW_DIR)/stages/cts.tcl $(FLOW_DIR)/$(DESIGN)/clock.tcl $(LIBRARY) $(SETUP) $(SDC_FILE) $(PLACE)
+$(HASH)/grt.sha256: $(FLOW_DIR)/stages/grt.tcl $(LIBRARY) $(SETUP) $(SDC_FILE) $(CTS)
+$(HASH)/route.sha256: $(FLOW_DIR)/stages/route.tcl $(LIBRARY) $(SETUP) $(SDC_FILE) $(GRT)
+$(HASH)/final.sha256: $(FLOW_DIR)/stages/final.tcl $(LIBRARY) $(SETUP) $(SDC_FILE) $(ROUTE)
+
+# Each stage records its run time and peak memory beside its log.
+run_stage = @mkdir -p $(LOG) && /usr/bin/time -f "$(1) %e s %M kB" -o $(LOG)/$(1).time \
+  $(OPENROAD) -log $(LOG)/$(1).log $(FLOW_DIR)/stages/$(1).tcl
+
+$(SYNTH): $(HASH)/synth.sha256
+	@mkdir -p $(LOG)
+	/usr/bin/time -f "synth %e s %M kB" -o $(LOG)/synth.time yosys -q -l $(LOG)/synth.log -c $(FLOW_DIR)/stages/synth.tcl
+
+$(FLOORPLAN): $(HASH)/floorplan.sha256
+	$(call run_stage,floorplan)
+
+$(PLACE): $(HASH)/place.sha256
+	$(call run_stage,place)
+
+$(CTS): $(HASH)/cts.sha256
+	$(call run_stage,cts)
+
+$(GRT): $(HASH)/grt.sha256
+	$(call run_stage,grt)
+
+$(ROUTE): $(HASH)/route.sha256
+	$(call run_stage,route)
+
+$(GDS): $(HASH)/final.sha256
+	$(call run_stage,final)
+
+check-floorplan: $(PLACE)
+	$(OPENROAD) -log $(LOG)/check_floorplan.log $(FLOW_DIR)/checks/floorplan_check.tcl
+
+# CI: synthesis through placement, the floorplan and scan targets, and no constraint that matches nothing
+ci-flow: check-floorplan
+	@if grep -E "WARNING STA-[0-9]+\] .*(not found|no valid objects)" $(LOG)/floorplan.log $(LOG)/place.log; then \
+	  echo "ci-flow: a constraint matches nothing"; exit 1; fi
+
+clean:
+	rm -rf $(BUILD_DIR)
+
+# tests of the model and the RTL
+SIGNOFF_CONFIG := signoff/trap_engine.toml
+
+test: model-test cases-check bench
+
+model-test:
+	python3 model/test_model.py
+
+cases-check:
+	python3 model/gen_cases.py --check
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/bench
+
+# constraints and taps of the placed design, every mode and corner
+early: $(PLACE)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACE) --out build/signoff/early
+
+# the whole sign-off on the final layout, then the project's own scripts
+signoff: $(GDS)
+	signoff run $(SIGNOFF_CONFIG); status=$$?; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+include signoff/checks.mk
