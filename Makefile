@@ -96,7 +96,7 @@ cases-check:
 	python3 model/gen_cases.py --check
 
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/bench -j 4
 
 # constraints and taps of the placed design, every mode and corner
 early: $(PLACE)

@@ -1,0 +1,24 @@
+=============
+Run records
+=============
+
+Each row is one run of the flow on the full-size design, newest last. Timing
+is at the slow corner (SS, 0.63 V, 100 C) as the flow's own stage reports give
+it, with estimated parasitics up to global route. Hold is the worst hold slack
+over the slow and fast corners. Area is the standard-cell area at the last
+stage reached, without the banks (20 x 688 um2). A record of each run that
+decided something is linked from the first column.
+
+============================== ======== ============ ========== ========= ======== ========= ===== ============
+Run                            Commit   Stage        WNS (ps)   TNS (ps)  Hold     Overflow  DRC   Cell area
+                                                                          (ps)                     (um2)
+============================== ======== ============ ========== ========= ======== ========= ===== ============
+`cts-hold`_ (NEIGHBORS 20)     d29ee21  CTS failed   +68.4 (a)  0 (a)     n/a      n/a       n/a   8,931 placed
+`first-grt`_ (NEIGHBORS 16)    0b43d10  global route -28.9      -200      -25.7    0         n/a   10,325
+`first-grt`_, second try       01c6f94  global route -24.1      -169      -7.2     0         n/a   10,104
+============================== ======== ============ ========== ========= ======== ========= ===== ============
+
+(a) placement with ideal clocks; the clock tree stage stopped.
+
+.. _cts-hold: cts-hold.rst
+.. _first-grt: first-grt.rst
