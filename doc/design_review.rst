@@ -11,43 +11,47 @@ rows C1 to C4 from a second reading of the plan, and row D1 from the review of
 the row word change made after the first full simulation runs.
 
 The "covered by" column names the testbench run (by its ``+test`` name) or
-the flow run that exercises each case. It states no result. The status of
-every row stays open until that run has been made on the design and has
-passed.
+the flow run that exercises each case. A row is marked pass when that run has
+been made on the design and has passed. For the bench rows that is
+``make test`` at commit cee7d49, where all ten runs passed on the RTL, and for
+R5 also the four-state simulation of the netlist synthesized at commit 01c6f94. R7
+stays open until the use of M6 over the bank rows is read from a routed
+database, and R9 until the final layout is back at 54% utilization (the
+first pass reached 57.1% after the clock tree).
 
 ==== ======== ============================================ ========================================== ==================== ======
 ID   Severity Failing case                                 Fix                                        Covered by           Status
 ==== ======== ============================================ ========================================== ==================== ======
-R1   serious  The next strip's first beat arrives five     After a strip the sequencer waits. The     late, workload       open
+R1   serious  The next strip's first beat arrives five     After a strip the sequencer waits. The     late, workload       pass
               cycles after ``in_last``. A sequencer that   flush of two lines and one step starts
               starts a flush line as soon as no input      only after ``FLUSH_IDLE`` idle cycles, and
               waits spends 1,024 cycles on it, and if it   ingest keeps taking beats during it.
               judges by the ingest buffer, every later
               line is a flush and the next strip never
               enters.
-R2   serious  Intensity 0 is written for strip S+1 during  Settings are sampled per strip at the      settings, onelines   open
+R2   serious  Intensity 0 is written for strip S+1 during  Settings are sampled per strip at the      settings, onelines   pass
               strip S. A shadow register loaded at the     ``in_first`` transfer and travel with the
               ``in_first`` of S+1 leaves the last two      tokens through a settings queue, released
               lines of S (4,096 pixels) untrapped, and     after ``out_last``. The port rule for a
               one-line strips keep three setting sets live write near ``in_first`` is specified.
               at once.
-R3   serious  Step 0 of line y emits the last pair of line Each token carries its output line, column ``out_first`` and    open
+R3   serious  Step 0 of line y emits the last pair of line Each token carries its output line, column ``out_first`` and    pass
               y-3. Flags delayed from the input land one   pair, strip tag, masks, settings and       ``out_last`` checked
               beat off, masks switched at line start give  framing flags, computed from its output    in every run, late
               a strip's last pair the next strip's rows,   position. The flush is two lines and one   (end of job)
               and a two-line flush leaves the job's last   step.
               beat inside.
-R4   serious  Word 255 of line 8 completes after line 9    Each gathered word carries its own line's  workload, stalls     open
+R4   serious  Word 255 of line 8 completes after line 9    Each gathered word carries its own line's  workload, stalls     pass
               has begun. Written to line 9's slot, it      slot (line mod 4).
               overwrites the last eight pixels of line 5
               before they are read, and line 8's word is
               never stored.
-R5   serious  The output buffer count sits behind a clock  Every clock gate is open while the         reset, four-state    open
+R5   serious  The output buffer count sits behind a clock  Every clock gate is open while the         reset, four-state    pass
               gate enabled by push or pop. Neither happens internal reset is high.                    simulation
               in reset, so the synchronous clear gets no
               edge, and from an all-ones start
               ``out_valid`` is high after reset.
-R6   serious  Reset arrives at beat 500 of line 7 and the  After reset, input is dropped until        reset, framing       open
+R6   serious  Reset arrives at beat 500 of line 7 and the  After reset, input is dropped until        reset, framing       pass
               band engine, not reset, resumes at beat 500. ``in_first``. The counters load at every
               The cleared counters take it as column 0 and ``in_first``, and a misplaced flag sets
               every later output line mixes two input      ``STATUS[0]`` and closes the strip.
@@ -59,7 +63,7 @@ R7   serious  In the first floorplan three outer bank      Twelve banks moved to
               tracks, and a bank row needed 414 crossings  than one bank east-west, M6 power kept out
               against about 400 tracks left by the stock   of the ``rd_out`` bands, and an M6 budget
               M6 power pattern.                            per bank row.
-R8   serious  Output beat k needs beat k+1 of the live     Steps stream across line and strip         workload, late       open
+R8   serious  Output beat k needs beat k+1 of the live     Steps stream across line and strip         workload, late       pass
               line. One input beat per step gives a bubble boundaries with the output two lines and
               per line (2,048 pixels in 1,025 cycles), or  one beat behind, and the flush covers two
               with a one-beat lag a job end that waits for lines and one step.
@@ -68,40 +72,40 @@ R9   minor    A core sized from 7,000 um2 of synthesized   Logic is budgeted at 
               logic leaves out about 7,400 SRAM hold       the core at about 252 x 168 um. The
               buffers and 8 to 24% growth up to routing,   outline is fixed from the placed area at
               and ends at 57 to 59% utilization.           RTL freeze.
-R10  minor    The kit's fakeram model ORs a write into the The design relies on overwrite. The        every testbench run  open
+R10  minor    The kit's fakeram model ORs a write into the The design relies on overwrite. The        every testbench run  pass
               old word and starts at X, so line 0 reads X  project's simulations use an overwrite
               and a later line reads the OR of two lines.  model with the same ports, and the reason
                                                            is written beside it.
-R11  minor    Intensity 300 with P = 0 and a spread of 255 Intensities above 256 are stored as 256,   regs                 open
+R11  minor    Intensity 300 with P = 0 and a spread of 255 Intensities above 256 are stored as 256,   regs                 pass
               gives 299, which wraps to 43. Radius 0 or 3  every writable value has a defined
               and an unmapped address have no outcome, and outcome, and unmapped addresses are
               an address left unacknowledged hangs the     acknowledged, read 0 and ignore writes.
               port.
-C1   serious  With three settings entries and one-line     Four entries with 2-bit indices. Tokens    onelines, settings   open
+C1   serious  With three settings entries and one-line     Four entries with 2-bit indices. Tokens    onelines, settings   pass
               strips back to back, strip S issues its last carry the setting values, and an entry is
               token at the step that takes the first beat  released when its ``out_last`` token is
               of S+3. That beat needs a fourth entry, so   issued.
               the input stops for the very beat that would
               free one.
-C2   serious  A strip cut short by a stray ``in_last`` or  A framing error pads the open line with    framing              open
+C2   serious  A strip cut short by a stray ``in_last`` or  A framing error pads the open line with    framing              pass
               an early ``in_first`` had no defined output  zero pixels, every strip ends with
               and no ``out_last``, and its settings entry  ``out_last`` and frees its entry, and an
               was never released. After four such errors   early ``in_first`` starts a new strip.
               the queue stays full and input stops for
               good.
-C3   serious  The weights were taken as the ``in_first``   All settings are sampled together at the   snapshot             open
+C3   serious  The weights were taken as the ``in_first``   All settings are sampled together at the   snapshot             pass
               beat entered and the other settings when the ``in_first`` transfer and pushed into the
               sequencer started the strip. A write made    queue from ingest.
               while the beat waited inside (during a flush
               or with ``out_ready`` low) gave that strip
               old weights and new thresholds.
-C4   minor    Reset while ``reg_req`` and ``reg_ack`` are  The master drops ``reg_req`` within 8      reset                open
+C4   minor    Reset while ``reg_req`` and ``reg_ack`` are  The master drops ``reg_req`` within 8      reset                pass
               high drops ``reg_ack``. With no bound on the cycles of ``reg_ack`` rising, and reset
               master or on the reset length, a master      lasts at least 16 cycles.
               still holding ``reg_req`` after reset gets
               its access done twice, and a repeated write
               replaces the reset value.
-D1   serious  With two row word registers a word captured  A third row word entry per row and plane.  assertions           open
+D1   serious  With two row word registers a word captured  A third row word entry per row and plane.  assertions           pass
               while both are full waits in the capture     A read is issued only while at most two    ``a_read_latency``
               register, so a read reaches the window later words are held or in flight, so the        and ``a_entry_free``
               than edge 3. A probe counted 412 such cycles capture register always hands its word on  in every bench run
