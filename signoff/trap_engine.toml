@@ -3,10 +3,13 @@ include = "signoff/trap_engine.limits.toml"
 design = "design.json"
 patience = 4
 
+[vars]
+run = "build/trap_engine"
+
 [files]
-synth = "build/trap_engine/1_synth.v"
-odb = "build/trap_engine/7_final.odb"
-gds = "build/trap_engine/7_final.gds"
+synth = "$run/1_synth.v"
+odb = "$run/7_final.odb"
+gds = "$run/7_final.gds"
 
 [[mode]]
 name = "func"
