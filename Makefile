@@ -73,8 +73,9 @@ $(ROUTE): $(HASH)/route.sha256
 $(GDS): $(HASH)/final.sha256
 	$(call run_stage,final)
 
+FLOORPLAN_CHECK_DB ?= $(PLACE)
 check-floorplan: $(PLACE)
-	$(OPENROAD) -log $(LOG)/check_floorplan.log $(FLOW_DIR)/checks/floorplan_check.tcl
+	CHECK_DB=$(FLOORPLAN_CHECK_DB) $(OPENROAD) -log $(LOG)/check_floorplan.log $(FLOW_DIR)/checks/floorplan_check.tcl
 
 # CI: synthesis through placement, the floorplan and scan targets, and no constraint that matches nothing
 ci-flow: check-floorplan
