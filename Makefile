@@ -5,9 +5,9 @@ BUILD_DIR ?= build/$(DESIGN)
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 SDC_FILE ?= constraints/func.sdc
 FLOW_DIR := flow
-THREADS := 8
+THREADS ?= 8
 
-export DESIGN BUILD_DIR RTL_FILES SDC_FILE FLOW_DIR
+export DESIGN BUILD_DIR RTL_FILES SDC_FILE FLOW_DIR THREADS
 
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 LIBRARY := $(sort $(wildcard $(FLOW_DIR)/lib/*.tcl))
@@ -23,6 +23,9 @@ GRT := $(BUILD_DIR)/5_grt.odb
 ROUTE := $(BUILD_DIR)/6_route.odb
 FINAL := $(BUILD_DIR)/7_final.odb
 GDS := $(BUILD_DIR)/7_final.gds
+TIMING_MODES := func shift
+GRT_TIMING := $(TIMING_MODES:%=$(BUILD_DIR)/reports/grt.%.rpt)
+FINAL_TIMING := $(TIMING_MODES:%=$(BUILD_DIR)/reports/final.%.rpt)
 
 .PHONY: all synth floorplan place cts grt route final ci-flow check-floorplan clean FORCE
 .PHONY: test model-test cases-check bench early signoff
@@ -31,9 +34,9 @@ synth: $(SYNTH)
 floorplan: $(FLOORPLAN)
 place: $(PLACE)
 cts: $(CTS)
-grt: $(GRT)
+grt: $(GRT) $(GRT_TIMING)
 route: $(ROUTE)
-final: $(GDS)
+final: $(GDS) $(FINAL_TIMING)
 
 # Each stage depends on a hash of its inputs that changes only with their content.
 $(HASH)/%.sha256: FORCE
@@ -73,6 +76,17 @@ $(ROUTE): $(HASH)/route.sha256
 $(GDS): $(HASH)/final.sha256
 	$(call run_stage,final)
 
+# Timing of a routed stage in each mode, at every corner
+run_timing = @mkdir -p $(LOG) && TIMING_STAGE=$(1) TIMING_MODE=$(2) TIMING_SDC=constraints/$(2).sdc \
+  /usr/bin/time -f "timing $(1) $(2) %e s %M kB" -o $(LOG)/timing_$(1)_$(2).time \
+  $(OPENROAD) -log $(LOG)/timing_$(1)_$(2).log $(FLOW_DIR)/stages/timing.tcl
+
+$(BUILD_DIR)/reports/grt.%.rpt: $(GRT) constraints/%.sdc $(FLOW_DIR)/stages/timing.tcl
+	$(call run_timing,grt,$*)
+
+$(BUILD_DIR)/reports/final.%.rpt: $(GDS) constraints/%.sdc $(FLOW_DIR)/stages/timing.tcl
+	$(call run_timing,final,$*)
+
 FLOORPLAN_CHECK_DB ?= $(PLACE)
 check-floorplan: $(PLACE)
 	CHECK_DB=$(FLOORPLAN_CHECK_DB) $(OPENROAD) -log $(LOG)/check_floorplan.log $(FLOW_DIR)/checks/floorplan_check.tcl
@@ -110,3 +124,4 @@ signoff: $(GDS)
 	exit $$status
 
 include signoff/checks.mk
+include flow/views.mk

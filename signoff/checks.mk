@@ -4,11 +4,12 @@ CHECK_DB ?= build/trap_engine/7_final.odb
 CHECK_NETLIST ?= build/trap_engine/7_final.v
 CHECK_SYNTH_NETLIST ?= build/trap_engine/1_synth.v
 CHECK_SPEF ?= $(wildcard build/trap_engine/7_final.spef)
+CHECK_DEF ?= build/trap_engine/7_final.def
 CHECK_REPORTS ?= build/checks
 CHECK_THREADS ?= 4
-export CHECK_DB CHECK_NETLIST CHECK_SYNTH_NETLIST CHECK_SPEF CHECK_REPORTS CHECK_THREADS
+export CHECK_DB CHECK_NETLIST CHECK_SYNTH_NETLIST CHECK_SPEF CHECK_DEF CHECK_REPORTS CHECK_THREADS
 
-OWN_CHECKS := bank-table pin-order vt-share area-shape scan-shift xprop
+OWN_CHECKS := bank-table pin-order vt-share area-shape m6-budget scan-shift xprop
 CHECK_OPENROAD := openroad -no_init -no_splash -exit -threads $(CHECK_THREADS)
 
 # A crash prints no FAIL line of its own, so the exit status is reported here.
@@ -38,6 +39,9 @@ vt-share:
 
 area-shape:
 	$(call run_check,$(CHECK_OPENROAD) signoff/checks/area_shape.tcl,area_shape)
+
+m6-budget:
+	$(call run_check,python3 signoff/checks/m6_budget.py,m6_budget)
 
 scan-shift:
 	$(call run_check,python3 signoff/checks/scan_shift.py,scan_shift)

@@ -1,5 +1,25 @@
 # Platform files and stage databases shared by the OpenROAD stages
 
+# A clock gate whose test enable is held high passes no rising edge in the timer, because the
+# condition on its falling-only arc disables the default arc, so shift mode left every gated
+# register untimed. Liberty files with such gates are read from a run-time copy without it.
+proc timer_view {lib} {
+  if {[file extension $lib] ne ".lib"} { return $lib }
+  set channel [open $lib]
+  set text [read $channel]
+  close $channel
+  set pattern {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";}
+  if {![regsub -all $pattern $text {\1} text]} { return $lib }
+  set build [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/$::design"}]
+  set copy $build/liberty/[file tail $lib]
+  file mkdir [file dirname $copy]
+  set channel [open $copy.[pid] w]
+  puts -nonewline $channel $text
+  close $channel
+  file rename -force $copy.[pid] $copy
+  return $copy
+}
+
 proc liberty_files {corner {vts {}}} {
   global lib_dir vt_list corner_names bank_lib
   if {$vts eq ""} { set vts $vt_list }
@@ -9,11 +29,11 @@ proc liberty_files {corner {vts {}}} {
     foreach group {AO INVBUF OA SIMPLE SEQ} {
       set found [lsort [glob -nocomplain $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_2*.lib*]]
       if {![llength $found]} { error "no $group $vt library for corner $corner in $lib_dir" }
-      lappend files [lindex $found 0]
+      lappend files [timer_view [lindex $found 0]]
     }
   }
   # the kept RVT clock gates
-  lappend files [lindex [lsort [glob $lib_dir/asap7sc7p5t_SEQ_RVT_${tag}_nldm_2*.lib]] 0]
+  lappend files [timer_view [lindex [lsort [glob $lib_dir/asap7sc7p5t_SEQ_RVT_${tag}_nldm_2*.lib]] 0]]
   lappend files $bank_lib
   return $files
 }

@@ -88,3 +88,61 @@ proc check_flow_constraints {directory} {
   }
   if {[llength $failures]} { error "flow checks failed: [join $failures {; }]" }
 }
+
+# Register clock latencies at every loaded corner: their mean and spread, how far the port
+# registers lie from the mean (against the 30 ps that the plan allows them), and the registers'
+# worst clock-pin slew
+proc report_clock_balance {stage directory} {
+  file mkdir $directory
+  set file $directory/$stage.clocks.rpt
+  set channel [open $file w]
+  set ports [port_register_pins]
+  set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]
+  set corners [dict keys [lindex $latencies 1]]
+  set clock_pins {}
+  foreach pin [all_registers -clock_pins] {
+    if {![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} { lappend clock_pins $pin }
+  }
+  puts $channel [format "%-8s %9s %9s %9s %12s %12s %6s %9s  %s" corner mean_ps min_ps max_ps \
+    port_early_ps port_late_ps over slew_ps worst_port_register]
+  foreach corner $corners {
+    set values {}
+    set by_pin {}
+    dict for {pin times} $latencies {
+      set value [expr {[dict get $times $corner] * 1e12}]
+      lappend values $value
+      dict set by_pin [sta::sta_to_db_pin $pin] $value
+    }
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    set early 0.0
+    set late 0.0
+    set over 0
+    set worst ""
+    foreach pin $ports {
+      set offset [expr {[dict get $by_pin $pin] - $mean}]
+      if {abs($offset) > 30.0} { incr over }
+      if {$worst eq "" || abs($offset) > $worst_offset} {
+        set worst_offset [expr {abs($offset)}]
+        set worst "[[$pin getInst] getName] ([format %+.1f $offset])"
+      }
+      set early [expr {min($early, $offset)}]
+      set late [expr {max($late, $offset)}]
+    }
+    set scene [sta::find_scene $corner]
+    set slew 0.0
+    foreach pin $clock_pins {
+      foreach vertex [$pin vertices] {
+        foreach edge {rise fall} {
+          set slew [expr {max($slew, [$vertex slew_scenes_string $edge [list $scene] max false 3])}]
+        }
+      }
+    }
+    puts $channel [format "%-8s %9.1f %9.1f %9.1f %12.1f %12.1f %6d %9.1f  %s" $corner $mean \
+      [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $early $late $over $slew $worst]
+  }
+  puts $channel "[llength $ports] port registers, [dict size $latencies] registers"
+  close $channel
+  set channel [open $file]
+  puts [read $channel]
+  close $channel
+}

@@ -2,6 +2,7 @@
 
 source $::env(FLOW_DIR)/lib/platform.tcl
 source $::env(FLOW_DIR)/lib/report.tcl
+source $::env(FLOW_DIR)/lib/skew.tcl
 source $::env(FLOW_DIR)/$::env(DESIGN)/setup.tcl
 set build $::env(BUILD_DIR)
 
@@ -10,6 +11,13 @@ read_stage $build/3_place.odb $::env(SDC_FILE)
 estimate_parasitics -placement
 
 source $::env(FLOW_DIR)/$::env(DESIGN)/clock.tcl
+
+# The cloned gates share their enable and scan enable nets, which need their buffer trees now.
+# The scan enable is a constant under case analysis, which is lifted for this step as in placement.
+estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin $slew_margin_percent -cap_margin $cap_margin_percent
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 
 # Port budgets follow the built tree, so the constraints are read again now.
@@ -29,5 +37,6 @@ estimate_parasitics -placement
 save_stage $build/4_cts.odb
 report_stage cts $build/reports
 report_timing_stage cts $build/reports slow
+report_clock_balance cts $build/reports
 check_flow_constraints $build/reports
 commit_stage $build/4_cts.odb

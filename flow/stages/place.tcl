@@ -24,12 +24,12 @@ scan_stitch scan_in scan_out $scan_chains $scan_band $port_buffer
 # lifted for that step only, so that the enable gets its buffer tree.
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
-repair_design
+repair_design -slew_margin $slew_margin_percent -cap_margin $cap_margin_percent
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin_ps
-repair_design
+repair_design -slew_margin $slew_margin_percent -cap_margin $cap_margin_percent
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -9,9 +9,8 @@ set ::clock_tree_built 1
 read_platform
 read_stage $build/5_grt.odb $::env(SDC_FILE)
 
-detailed_route -output_drc $build/reports/route_drc.rpt -save_guide_updates -verbose 1
-
-# Fill in every flavour, since a gap takes a filler of its neighbours' implant.
+# Fill in every flavour, since a gap takes a filler of its neighbours' implant. The fill goes in
+# ahead of the router, because the decap cells' M1 would break spacing to wires routed before it.
 set fillers {}
 foreach vt [concat $vt_list RVT] {
   foreach cell $fill_cells { lappend fillers ${cell}_ASAP7_75t_[dict get $vt_tag $vt] }
@@ -19,6 +18,8 @@ foreach vt [concat $vt_list RVT] {
 filler_placement $fillers
 global_connect
 check_placement -verbose
+
+detailed_route -output_drc $build/reports/route_drc.rpt -save_guide_updates -verbose 1
 
 save_stage $build/6_route.odb
 report_stage route $build/reports

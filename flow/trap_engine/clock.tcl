@@ -1,49 +1,82 @@
 # Clock tree of the trapping engine
 
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 
-# The tree builder puts the banks on one macro tree with the 167 clock gates, and the registers'
+# The tree builder puts the banks on one macro tree with the clock gates, and the registers'
 # latencies then spread over 170 ps at SS instead of 80. The banks' clock pins come off the net
-# before the tree is built and go onto the register tree after it, next to their nearest flop.
+# before the tree is built and get buffers of their own after it.
 set banks {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $bank_master} continue
   set pin [$inst findITerm clk]
-  set net [$pin getNet]
-  set pin_box [$pin getBBox]
-  set nearest ""
-  set best 1e18
-  foreach iterm [$net getITerms] {
-    set flop [$iterm getInst]
-    if {![string match SDFH* [[$flop getMaster] getName]]} continue
-    lassign [$flop getLocation] x y
-    set distance [expr {abs($x - [$pin_box xMin]) + abs($y - [$pin_box yMin])}]
-    if {$distance < $best} {
-      set best $distance
-      set nearest $flop
-    }
-  }
-  if {$nearest eq ""} { error "no flop shares the clock net [$net getName] of bank [$inst getName]" }
+  if {[$pin getNet] eq "NULL"} { error "bank [$inst getName] has no clock" }
   $pin disconnect
-  lappend banks $inst $nearest
+  lappend banks $inst
 }
+
+# The token gate of the decision array clocks 1,060 registers, four tree levels below it, so its
+# clock pin sat 190 ps ahead of its registers and its enable path lost that much.
+clone_clock_gates $gate_fanout_limit
 
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_enable -repair_clock_nets
 
-# Each bank gets a clock buffer of its own. A bank hung straight on a leaf sat at the end of a
-# long leaf wire (500 to 1,000 ps at SS), so the buffer is driven from whichever of the four tree
-# levels above the nearest flop brings the bank closest to its target: the registers' mean
-# latency less a lead towards the banks' 50 ps hold.
-estimate_parasitics -placement
-set latencies {}
-foreach pin [get_pins -hierarchical */CLK] {
-  if {![string match SDFH* [get_property [get_cells -of_objects $pin] ref_name]]} continue
-  set arrival [get_property $pin arrival_max_rise]
-  if {$arrival ne ""} { lappend latencies $arrival }
+# Leaves
+# Behind a gate the builder sizes leaf clusters by the buffers' load limit alone, and some spread
+# over 30 um, which gave 70 ps of clock-pin slew at the typical corner against the 60 ps allowed.
+# Leaves over the limit at SS are split in two.
+split_slow_leaves $leaf_slew_limit_ps 3
+
+# Branches
+# The builder balances the mean of all gated registers against the ungated ones, and leaves single
+# branches up to 50 ps apart. Each gate's branch, and the ungated tree, is delayed at its top
+# until its registers' mean latency is within the tolerance of a target near the latest branch's.
+# The target sits below the very latest, which only a few branches of more levels reach.
+set groups {}
+set gated {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set sinks [tree_sinks [[$inst findITerm GCLK] getNet]]
+  lappend groups [$inst findITerm CLK] $sinks
+  foreach sink $sinks { dict set gated $sink 1 }
 }
-set target [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies] - $bank_clock_lead_ps}]
+set ungated {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set pin [$inst findITerm CLK]
+  if {![dict exists $gated $pin]} { lappend ungated $pin }
+}
+dict for {top members} [ungated_branches $ungated] { lappend groups $top $members }
+set ::branch_groups $groups
+set branch_target {latencies {
+  set means {}
+  foreach {pin members} $::branch_groups {
+    set mean [mean_latency $latencies $members]
+    if {$mean ne ""} { lappend means $mean }
+  }
+  set means [lsort -real $means]
+  lindex $means [expr {int([llength $means] * $::branch_percentile / 100.0)}]
+}}
+trim_latencies clk slow $groups $branch_target $branch_tolerance_ps $clock_delay_buffer \
+  $clock_delay_step_ps clkdelay_branch 5
+
+# Banks
+# Each bank gets a clock buffer of its own, fed from one of the nets that drive the clock gates.
+# Those nets run about 100 ps ahead of the registers, so one buffer brings a bank to its target:
+# the registers' mean latency less a lead towards the banks' 50 ps hold. Hung on the register
+# tree instead, the banks loaded its upper levels and made every ungated register 50 ps late.
+estimate_parasitics -placement
+set latencies [sink_latencies clk slow]
+set target [expr {[mean_latency $latencies [dict keys $latencies]] - $bank_clock_lead_ps}]
+
+set gate_nets {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm CLK] getNet]
+  set driver [driver_iterm $net]
+  if {$driver ne ""} { dict set gate_nets $net [[$driver getInst] getLocation] }
+}
+if {[dict size $gate_nets] < 4} { error "only [dict size $gate_nets] nets drive the clock gates" }
 
 # The buffer sits midway between the tree buffer that feeds it and the bank's clock pin, so that
 # neither the tree net nor the bank's own net carries the whole distance.
@@ -57,43 +90,53 @@ proc place_bank_buffer {bank buffer net} {
   $buffer setPlacementStatus PLACED
 }
 
+proc bank_latency {bank} {
+  set vertex [lindex [[sta::find_pin "[$bank getName]/clk"] vertices] 0]
+  return [expr {[dict get [::clock_arrival::at_vertex $vertex rise] clk slow] * 1e12}]
+}
+
 set feeds {}
 set index 0
-foreach {inst flop} $banks {
-  set levels {}
-  set net [[$flop findITerm CLK] getNet]
-  while {[llength $levels] < 4} {
-    set driver [driver_iterm $net]
-    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
-    set net [[[$driver getInst] findITerm A] getNet]
-    if {[driver_iterm $net] eq ""} break
-    lappend levels $net
+foreach inst $banks {
+  set pin [[$inst findITerm clk] getBBox]
+  set ranked {}
+  dict for {net location} $gate_nets {
+    lassign $location x y
+    lappend ranked [list [expr {abs($x - [$pin xMin]) + abs($y - [$pin yMin])}] $net]
   }
-  if {![llength $levels]} { error "the clock of [$flop getName] comes from no tree buffer" }
+  set nearest [lmap entry [lrange [lsort -integer -index 0 $ranked] 0 3] { lindex $entry 1 }]
 
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $bank_clock_buffer] "clkbuf_bank_$index"]
   set net [odb::dbNet_create $block "clknet_bank_$index"]
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
   [$inst findITerm clk] connect $net
-  lappend feeds $inst $buffer $levels
+  lappend feeds $inst $buffer $nearest
   incr index
 }
 
 set best {}
-for {set level 0} {$level < 4} {incr level} {
-  foreach {inst buffer levels} $feeds {
-    place_bank_buffer $inst $buffer [lindex $levels [expr {min($level, [llength $levels] - 1)}]]
+for {set choice 0} {$choice < 4} {incr choice} {
+  foreach {inst buffer nearest} $feeds {
+    place_bank_buffer $inst $buffer [lindex $nearest $choice]
   }
   estimate_parasitics -placement
-  foreach {inst buffer levels} $feeds {
-    set miss [expr {abs([get_property [get_pins [$inst getName]/clk] arrival_max_rise] - $target)}]
+  sta::worst_slack_cmd max
+  foreach {inst buffer nearest} $feeds {
+    set miss [expr {abs([bank_latency $inst] - $target)}]
     if {![dict exists $best $buffer] || $miss < [lindex [dict get $best $buffer] 1]} {
-      dict set best $buffer [list [expr {min($level, [llength $levels] - 1)}] $miss]
+      dict set best $buffer [list $choice $miss]
     }
   }
 }
-foreach {inst buffer levels} $feeds {
-  place_bank_buffer $inst $buffer [lindex $levels [lindex [dict get $best $buffer] 0]]
+foreach {inst buffer nearest} $feeds {
+  place_bank_buffer $inst $buffer [lindex $nearest [lindex [dict get $best $buffer] 0]]
 }
 puts [format "clock: bank target latency %.0f ps at SS" $target]
+
+# Port registers
+# Their budgets count from the mean latency of all registers, so each is trimmed on its own.
+set groups {}
+foreach pin [port_register_pins] { lappend groups $pin [list $pin] }
+trim_latencies clk slow $groups {latencies { mean_latency $latencies [dict keys $latencies] }} \
+  $port_tolerance_ps $clock_delay_buffer $clock_delay_step_ps clkdelay_port 3 1

@@ -2,7 +2,7 @@
 
 set design trap_engine
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
-set thread_count 8
+set thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 
 # libraries
 set lib_dir $platform_dir/lib/NLDM
@@ -27,16 +27,16 @@ set pass_buffer {BUFx2_ASAP7_75t_L A Y}
 
 # floorplan
 set site asap7sc7p5t
-set core_width 252.0
-set core_height 168.0
+set core_width 260.06
+set core_height 173.34
 set core_margin 0.54
 set utilization_target 54.0
 set utilization_tolerance 2.0
 set aspect_tolerance 0.05
 set arm_channel_min 8.0
-set flank_channel 6.0
+set flank_channel 6.2
 set flank_gap 1.0
-set south_band 35.0
+set south_band 36.1
 set macro_halo 1.0
 set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25
@@ -60,6 +60,10 @@ set place_density 0.60
 set place_padding 1
 set port_buffer BUFx4_ASAP7_75t_L
 set setup_margin_ps 0
+# Routed nets come out longer than the placement estimate: a select net of 64 loads reached
+# 330 ps against the 320 ps limit at global route after passing at placement.
+set slew_margin_percent 20
+set cap_margin_percent 20
 set signal_layers {M2 M7}
 set clock_layers {M4 M7}
 
@@ -69,6 +73,13 @@ set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_wire_layer M5
 set bank_clock_buffer BUFx8_ASAP7_75t_L
 set bank_clock_lead_ps 60
+set gate_fanout_limit 64
+set leaf_slew_limit_ps 50
+set clock_delay_buffer BUFx2_ASAP7_75t_L
+set clock_delay_step_ps 15
+set branch_percentile 90
+set branch_tolerance_ps 10
+set port_tolerance_ps 10
 set hold_margin_ps 10
 # The kit's delay cells are barred with the rest of the *xp* cells. Hold repair gets them back,
 # since the banks' 50 ps hold would take several plain buffers an input.
@@ -78,3 +89,6 @@ set hold_buffer_percent 40
 # routing
 set route_adjustment 0.25
 set fill_cells {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5}
+
+# hand-off views
+set picture_width 800

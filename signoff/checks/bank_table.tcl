@@ -7,6 +7,7 @@ set spef_default [expr {[file exists build/trap_engine/7_final.spef] ? "build/tr
 set spef [check_setting CHECK_SPEF $spef_default]
 set sdc [check_setting CHECK_SDC constraints/func.sdc]
 set allow_unrouted [check_setting CHECK_ALLOW_UNROUTED 0]
+set routed_def [check_setting CHECK_DEF build/trap_engine/7_final.def]
 set bank_master fakeram_256x64
 set planes {C M Y K D}
 if {![info exists ::env(FLOW_HOME)]} { check_fail "FLOW_HOME is not set" }
@@ -74,7 +75,18 @@ proc bank_pins {cell prefix} {
   return $pins
 }
 
-# Repeaters that the flow put on a read bus still count as its wire.
+# Routed lengths come from the DEF of the same database, since this OpenROAD's Tcl gives no
+# wire length.
+set routed_lengths {}
+if {[file isfile $routed_def]} {
+  if {[file mtime $routed_def] < [file mtime $database]} { check_fail "$routed_def is older than $database" }
+  foreach {name length} [exec python3 signoff/checks/net_lengths.py $routed_def] {
+    dict set routed_lengths $name $length
+  }
+}
+
+# The read path's wire runs from the bank through repeaters and the rotation mux to the capture
+# register, so every combinational cell on the way is followed.
 proc bus_length {iterm} {
   global unrouted
   set total 0.0
@@ -86,7 +98,9 @@ proc bus_length {iterm} {
     dict set seen $net 1
     set wire [$net getWire]
     if {$wire ne "NULL"} {
-      set total [expr {$total + [microns [$wire getLength]]}]
+      set key [string map {\\ {}} [$net getName]]
+      if {![dict exists $::routed_lengths $key]} { check_fail "net $key is routed but not in $::routed_def" }
+      set total [expr {$total + [dict get $::routed_lengths $key]}]
     } else {
       incr unrouted
       set box [$net getTermBBox]
@@ -95,7 +109,7 @@ proc bus_length {iterm} {
     foreach load [$net getITerms] {
       if {![$load isInputSignal]} continue
       set inst [$load getInst]
-      if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      if {![regexp {^(SDF|DFF|ICG|fakeram)} [[$inst getMaster] getName]]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal]} { lappend queue [$output getNet] }
         }
