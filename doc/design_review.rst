@@ -15,9 +15,12 @@ the flow run that exercises each case. A row is marked pass when that run has
 been made on the design and has passed. For the bench rows that is
 ``make test`` at commit cee7d49, where all ten runs passed on the RTL, and for
 R5 also the four-state simulation of the netlist synthesized at commit 01c6f94. R7
-stays open until the use of M6 over the bank rows is read from a routed
-database, and R9 until the final layout is back at 54% utilization (the
-first pass reached 57.1% after the clock tree).
+passed on the first routed layout (commit 01c6f94): global route had no
+overflow, and the routed M6 use over every bank stays at or below 76 of the
+284 tracks of its read band, with no M6 supply stripe in any read band. R9
+stays open until a routed layout is back at 54% utilization: the first pass
+ended at 57.1%, and the outline re-fixed from it gives 53.4% at global
+route.
 
 ==== ======== ============================================ ========================================== ==================== ======
 ID   Severity Failing case                                 Fix                                        Covered by           Status
@@ -57,7 +60,7 @@ R6   serious  Reset arrives at beat 500 of line 7 and the  After reset, input is
               every later output line mixes two input      ``STATUS[0]`` and closes the strip.
               lines. A misplaced framing flag does the
               same.
-R7   serious  In the first floorplan three outer bank      Twelve banks moved to a north arm with     global-route         open
+R7   serious  In the first floorplan three outer bank      Twelve banks moved to a north arm with     global-route         pass
               columns sent 192 read wires over the         read buses running south on M5 and M7,     congestion
               innermost column through 213 usable M6       two-column flanks, no read bus over more
               tracks, and a bank row needed 414 crossings  than one bank east-west, M6 power kept out

@@ -658,4 +658,8 @@ Status
 
 RTL freeze has not been declared. The outline is fixed at RTL freeze from the
 placed area, so the core size and region coordinates above are the plan and
-not yet final.
+not yet final. The first full pass on the 252 x 168 um core ended at 57.1%
+utilization after the clock tree and its hold buffers, so the flow now uses a
+core of 260.06 x 173.34 um (45,080 um2, the same 3:2), sized from that pass's
+cell area plus about 2% growth to routing. It gives 53.4% at global route. The
+regions keep their structure, scaled to the new core.

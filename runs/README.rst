@@ -16,9 +16,15 @@ Run                            Commit   Stage        WNS (ps)   TNS (ps)  Hold  
 `cts-hold`_ (NEIGHBORS 20)     d29ee21  CTS failed   +68.4 (a)  0 (a)     n/a      n/a       n/a   8,931 placed
 `first-grt`_ (NEIGHBORS 16)    0b43d10  global route -28.9      -200      -25.7    0         n/a   10,325
 `first-grt`_, second try       01c6f94  global route -24.1      -169      -7.2     0         n/a   10,104
+`first-route`_                 01c6f94  GDS          +15.8 (b)  0 (b)     -16.0    0         0 (c) 10,104
+`second-grt`_                  3d820c7  global route +0.8       0         +9.4     0         n/a   10,039
 ============================== ======== ============ ========== ========= ======== ========= ===== ============
 
 (a) placement with ideal clocks; the clock tree stage stopped.
+(b) parasitics extracted from the routed layout.
+(c) markers of the detailed router.
 
 .. _cts-hold: cts-hold.rst
 .. _first-grt: first-grt.rst
+.. _first-route: first-route.rst
+.. _second-grt: second-grt.rst
