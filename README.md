@@ -23,7 +23,7 @@ The block is **not signed off**.
 
 Figures below come from the first full pass: the flow of commit 01c6f94 run
 to GDS (run [first-route](runs/first-route.rst)) and the whole `signoff` run
-on it, made in this repository's working tree at commit 3d820c7 with
+on it, started at commit 9de23c5 (same RTL, bench and sign-off configuration) with
 `signoff run signoff/trap_engine.toml -D run=build/run_a`. Its verdict is
 SIGNOFF FAIL: 27 checks passed, and ir and record failed (both listed in
 `signoff/pending`). The banks have a typical-only timing view (derated by
