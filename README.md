@@ -25,7 +25,8 @@ Figures below come from the first full pass: the flow of commit 01c6f94 run
 to GDS (run [first-route](runs/first-route.rst)) and the whole `signoff` run
 on it, started at commit 9de23c5 (same RTL, bench and sign-off configuration) with
 `signoff run signoff/trap_engine.toml -D run=build/run_a`. Its verdict is
-SIGNOFF FAIL: 27 checks passed, and ir and record failed (both listed in
+SIGNOFF FAIL: 27 checks passed, and ir and record failed. A second whole run
+with `--record` wrote `runs/signoff.csv`, after which only ir stays open (in
 `signoff/pending`). The banks have a typical-only timing view (derated by
 10%), so the bank timing figures are estimates.
 
@@ -62,7 +63,8 @@ Open:
 * Utilization of the first routed pass (57.1%). The outline was re-fixed from
   that pass to 260.06 x 173.34 um, which gives 53.4% at global route; the
   second pass has not been routed yet.
-* `runs/signoff.csv` has no recorded row, so `record` fails.
+* `runs/signoff.csv` holds the first pass's figures, so it must be recorded
+  again once the second pass is routed.
 * RTL freeze has not been declared, and the hand-off views have been built
   only from the first pass.
 * Two mutants in control logic survive. Neither changes any port: one keeps
