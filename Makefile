@@ -43,7 +43,7 @@ $(HASH)/%.sha256: FORCE
 	@$(FLOW_DIR)/lib/stage_hash.sh $@ $(filter-out FORCE,$^)
 
 $(HASH)/synth.sha256: $(FLOW_DIR)/stages/synth.tcl $(FLOW_DIR)/lib/platform.tcl $(SETUP) $(RTL_FILES)
-$(HASH)/floorplan.sha256: $(FLOW_DIR)/stages/floorplan.tcl $(FLOW_DIR)/$(DESIGN)/floorplan.tcl $(LIBRARY) $(SETUP) $(SDC_FILE) $(SYNTH)
+$(HASH)/floorplan.sha256: $(FLOW_DIR)/stages/floorplan.tcl $(FLOW_DIR)/$(DESIGN)/floorplan.tcl $(FLOW_DIR)/$(DESIGN)/grid.tcl $(LIBRARY) $(SETUP) $(SDC_FILE) $(SYNTH)
 $(HASH)/place.sha256: $(FLOW_DIR)/stages/place.tcl $(LIBRARY) $(SETUP) $(SDC_FILE) $(FLOORPLAN)
 $(HASH)/cts.sha256: $(FLOW_DIR)/stages/cts.tcl $(FLOW_DIR)/$(DESIGN)/clock.tcl $(LIBRARY) $(SETUP) $(SDC_FILE) $(PLACE)
 $(HASH)/grt.sha256: $(FLOW_DIR)/stages/grt.tcl $(LIBRARY) $(SETUP) $(SDC_FILE) $(CTS)

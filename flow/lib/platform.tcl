@@ -70,12 +70,14 @@ proc set_design_model {} {
   set_global_routing_layer_adjustment [join $signal_layers -] $route_adjustment
 }
 
-proc read_stage {database sdc} {
-  foreach file [list $database $sdc] {
+# Once the tree is built, the port budgets take the register nearest the mean clock arrival as
+# their reference, so a stage after it reads the constraints only when its parasitics are in.
+proc read_stage {database {sdc ""}} {
+  foreach file [concat [list $database] $sdc] {
     if {![file exists $file]} { error "missing input $file" }
   }
   read_db $database
-  read_sdc $sdc
+  if {$sdc ne ""} { read_sdc $sdc }
   set_design_model
 }
 

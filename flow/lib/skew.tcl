@@ -41,12 +41,13 @@ proc mean_latency {latencies pins} {
   return [expr {$sum / $count}]
 }
 
-# A buffer between a clock pin and its net, at the pin's cell
+# A buffer between a clock pin and its net, at the pin's cell. The new net must not share the
+# buffer's name, or SPEF readers take its nodes for pins of the buffer.
 proc delay_clock_pin {iterm master name} {
   set block [ord::get_db_block]
   set net [$iterm getNet]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set output [odb::dbNet_create $block $name]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] clkdelay_$name]
+  set output [odb::dbNet_create $block clknet_delay_$name]
   $output setSigType CLOCK
   [$buffer findITerm A] connect $net
   $iterm disconnect

@@ -7,7 +7,7 @@ set build $::env(BUILD_DIR)
 set ::clock_tree_built 1
 
 read_platform
-read_stage $build/6_route.odb $::env(SDC_FILE)
+read_stage $build/6_route.odb
 
 # Views are written ahead of extraction, which drops the router's patches.
 save_stage $build/7_final.odb
@@ -41,6 +41,7 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build/7_final.spef
 foreach corner {slow fast} { read_spef -corner $corner $build/7_final.spef }
+read_sdc $::env(SDC_FILE)
 report_stage final $build/reports
 report_timing_stage final $build/reports slow
 

@@ -8,10 +8,11 @@ set build $::env(BUILD_DIR)
 set ::clock_tree_built 1
 
 read_platform
-read_stage $build/4_cts.odb $::env(SDC_FILE)
+read_stage $build/4_cts.odb
 
 global_route -congestion_report_file $build/reports/congestion.rpt -congestion_iterations 30 -allow_congestion -verbose
 estimate_parasitics -global_routing
+read_sdc $::env(SDC_FILE)
 report_timing_stage grt_unrepaired $build/reports slow
 
 # Repair on global-route parasitics
@@ -28,7 +29,7 @@ global_route -end_incremental -congestion_report_file $build/reports/congestion_
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin_ps
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent
+repair_timing -hold -hold_margin $grt_hold_margin_ps -max_buffer_percent $hold_buffer_percent
 set_dont_use $hold_cells
 global_route -start_incremental
 detailed_placement

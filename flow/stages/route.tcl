@@ -7,7 +7,7 @@ set build $::env(BUILD_DIR)
 set ::clock_tree_built 1
 
 read_platform
-read_stage $build/5_grt.odb $::env(SDC_FILE)
+read_stage $build/5_grt.odb
 
 # Fill in every flavour, since a gap takes a filler of its neighbours' implant. The fill goes in
 # ahead of the router, because the decap cells' M1 would break spacing to wires routed before it.

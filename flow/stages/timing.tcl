@@ -10,13 +10,16 @@ set mode $::env(TIMING_MODE)
 set ::clock_tree_built 1
 set corners {slow fast typical}
 
+# The port budgets take the register nearest the mean clock arrival as their reference, so the
+# constraints are read once the parasitics are in.
 read_platform $corners
-read_stage $build/[dict get {grt 5_grt final 7_final} $stage].odb $::env(TIMING_SDC)
+read_stage $build/[dict get {grt 5_grt final 7_final} $stage].odb
 if {$stage eq "final"} {
   foreach corner $corners { read_spef -corner $corner $build/7_final.spef }
 } else {
   estimate_parasitics -global_routing
 }
+read_sdc $::env(TIMING_SDC)
 
 set name $stage.$mode
 set file $build/reports/$name.rpt.tmp

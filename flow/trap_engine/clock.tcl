@@ -58,7 +58,7 @@ set branch_target {latencies {
   lindex $means [expr {int([llength $means] * $::branch_percentile / 100.0)}]
 }}
 trim_latencies clk slow $groups $branch_target $branch_tolerance_ps $clock_delay_buffer \
-  $clock_delay_step_ps clkdelay_branch 5
+  $clock_delay_step_ps branch 5
 
 # Banks
 # Each bank gets a clock buffer of its own, fed from one of the nets that drive the clock gates.
@@ -139,4 +139,4 @@ puts [format "clock: bank target latency %.0f ps at SS" $target]
 set groups {}
 foreach pin [port_register_pins] { lappend groups $pin [list $pin] }
 trim_latencies clk slow $groups {latencies { mean_latency $latencies [dict keys $latencies] }} \
-  $port_tolerance_ps $clock_delay_buffer $clock_delay_step_ps clkdelay_port 3 1
+  $port_tolerance_ps $clock_delay_buffer $clock_delay_step_ps port 3 1

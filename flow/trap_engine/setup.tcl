@@ -48,7 +48,11 @@ set rail_width 0.018
 set m5_strap {0.12 0.072 5.4}
 set m6_strap {0.288 0.096 10.8}
 set m7_strap {0.544 0.16 21.6}
-set mesh_strap {1.6 1.6 25.2}
+set mesh_strap {1.6 1.6 12.6}
+set bank_m5_strap {0.12 0.072 1.35}
+set bank_m6_strap {0.288 0.096 5.4}
+set bank_m7_strap {0.544 0.16 8.1}
+set read_bus_reach 40.0
 
 # scan
 set scan_chains 16
@@ -81,6 +85,9 @@ set branch_percentile 90
 set branch_tolerance_ps 10
 set port_tolerance_ps 10
 set hold_margin_ps 10
+# Hold on global-route parasitics came out up to 30 ps better than after extraction of the routed
+# layout, on the scan inputs and the banks' write data, so the last hold repair keeps more margin.
+set grt_hold_margin_ps 20
 # The kit's delay cells are barred with the rest of the *xp* cells. Hold repair gets them back,
 # since the banks' 50 ps hold would take several plain buffers an input.
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
