@@ -7,8 +7,9 @@ working concrete cases through it: ordinary operation, limits, errors and mode
 changes, and the area, timing, routing and power budgets. Each fault below was
 shown with a failing case and led to the fix now in *Trapping engine plan* and
 *Trapping engine interface*. Rows R1 to R11 come from the review of the plan,
-rows C1 to C4 from a second reading of the plan, and row D1 from the review of
-the row word change made after the first full simulation runs.
+rows C1 to C4 from a second reading of the plan, row D1 from the review of
+the row word change made after the first full simulation runs, and row G1
+from the first sign-off run's IR drop, which changed the plan's power grid.
 
 The "covered by" column names the testbench run (by its ``+test`` name) or
 the flow run that exercises each case. A row is marked pass when that run has
@@ -114,6 +115,13 @@ D1   serious  With two row word registers a word captured  A third row word entr
               than edge 3. A probe counted 412 such cycles capture register always hands its word on  in every bench run
               in the stall-free workload and up to 13,789  at edge 3.
               with 50% stalls on both sides.
+G1   serious  Each bank draws 6.9 mA (2 mW by the          Each bank gets M5 straps every 1.35 um,    sign-off ir on the   open
+              specification plus its Liberty power) into   M6 every 5.4 um and two M7 straps up to    next routed pass
+              three M5 straps, and the M6 straps skipped   M8. The M8 and M9 mesh halves its pitch.
+              every read band. Bank C3's current ran       M6 straps stay out of the read bands,
+              along M6 to the nearest M7 outside the arm   held off by obstructions while the grid
+              channel, and the first routed pass dropped   is built.
+              10.7% against 3%.
 ==== ======== ============================================ ========================================== ==================== ======
 
 The review also recomputed the following and found them sound: the density

@@ -591,8 +591,8 @@ M6 budget per bank row
 ----------------------
 
 M6 has a 64 nm pitch, so a bank height of 42 um holds 656 tracks and its
-18.2 um ``rd_out`` band holds 284. The power grid keeps M6 out of the
-``rd_out`` bands, and read buses crossing a bank use only that band.
+18.2 um ``rd_out`` band holds 284. The power grid keeps its M6 straps out of
+the ``rd_out`` bands, and read buses crossing a bank use only that band.
 
 ============================ ==================== ============ ======
 Bank row                     Read bits crossing   M6 tracks    Use
@@ -625,15 +625,41 @@ against it.
 Power grid
 ==========
 
-The standard cells use M1 and M2 rails. Over each bank, M5 straps reach its M4
-supply pins, and sparse M6 and M7 straps step up to the main mesh on M8 and
-M9, which covers the block evenly. The block's supply pins are on M9. The M6
-straps are kept out of the ``rd_out`` bands. Signal routing uses M1 to M7.
+The banks draw most of the power in a small part of the core, so they get a
+grid of their own on top of the core's. In the first sign-off run each bank
+drew 4.9 mW (the specification's 2 mW at full rate added to its Liberty
+power on the workload), so the 20 banks took 97 mW of the block's 119 mW on
+about 7% of the core. A bank's 7 mA enters through its M4 supply rails, which
+run east-west every 0.77 um and reach M5 only.
 
-Each bank counts as 2 mW at full rate, so the 20 banks draw 40 mW, placed
-along the north edge and in the flanks. The logic power comes from the
-activity of the sustained testbench run. The static IR drop must stay within
-3% of the supply on each rail.
+================ ============================= ==================================
+Layer            Core                          Over each bank
+================ ============================= ==================================
+M1, M2           cell rails                    (blocked by the bank)
+M5               0.12 um straps every 5.4 um   0.12 um straps every 1.35 um
+M6               0.288 um straps every 10.8 um 0.288 um straps every 5.4 um
+M7               0.544 um straps every 21.6 um two 0.544 um straps, 8.1 um apart
+M8, M9           1.6 um straps every 12.6 um   (the core's mesh)
+================ ============================= ==================================
+
+The block's supply pins are the M9 straps. M8 and M9 carry no signals, so
+their pitch is set by the banks' current alone. Signal routing uses M1 to M7.
+
+M6 straps are kept out of the read bands, because read buses cross banks and
+channels there. The north arm's band runs the full width of the core. A
+flank's band runs from the core edge to 40 um past its inner column, which is
+as far as the first pass routed its read buses on M6. The grid script
+(``flow/trap_engine/grid.tcl``) places M6 obstructions over these bands, builds
+the grid and removes them. Within a band, M5 alone carries the bank's current
+up to the first M6 strap above it, which is why the banks' M5 straps are four
+times as dense as the core's.
+
+The first routed pass had a single M5 grid over the banks (three straps per
+bank), no M6 over the read bands at all and M8 and M9 every 25.2 um. Its
+static drop reached 75 mV (10.7%) at bank C3, whose current left along M6 to
+the nearest M7 strap outside the arm channel. The grid above brought the same
+routed database to 1.25% (VDD) and 1.19% (VSS), against the limit of 3% per
+rail (run record *Power grid over the banks*).
 
 
 Risks

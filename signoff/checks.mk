@@ -48,3 +48,47 @@ scan-shift:
 
 xprop:
 	$(call run_check,python3 signoff/checks/xprop.py,xprop)
+
+# Bad inputs
+# Each script must also fail, with its own FAIL line, on a deliberately bad input that a generator in
+# tests/cases/checks makes from the current inputs.
+BAD_INPUTS := build/checks_bad
+BAD_GENERATORS := tests/cases/checks
+BAD_TIMEOUT ?= 3600
+
+# check, bad file, generator, script run on $bad, expected FAIL line (extended regular expression)
+bad_input_check = \
+  directory=$(BAD_INPUTS)/$(1); bad=$$directory/$(2); rm -rf $$directory; mkdir -p $$directory; \
+  if ! CHECK_BAD_OUT=$$bad timeout $(BAD_TIMEOUT) $(3) > $$directory/generate.log 2>&1 || [ ! -s $$bad ]; then \
+    echo "FAIL own-checks-bad: no bad input for $(1), see $$directory/generate.log"; failed="$$failed $(1)"; \
+  else \
+    status=0; timeout $(BAD_TIMEOUT) env CHECK_REPORTS=$$directory $(4) > $$directory/check.log 2>&1 || status=$$?; \
+    line=$$(grep -m 1 -E '^FAIL $(5)' $$directory/check.log); \
+    if [ $$status -ne 0 ] && [ -n "$$line" ]; then \
+      echo "$(1): $$line"; \
+    else \
+      echo "FAIL own-checks-bad: $(1) exit status $$status without 'FAIL $(5)', see $$directory/check.log"; \
+      failed="$$failed $(1)"; \
+    fi; \
+  fi;
+
+.PHONY: own-checks-bad
+
+own-checks-bad:
+	@failed=""; \
+	$(call bad_input_check,bank-table,7_final.spef,python3 $(BAD_GENERATORS)/bank_table_slow_read.py,\
+	  CHECK_SPEF=$$bad $(CHECK_OPENROAD) signoff/checks/bank_table.tcl,bank_table: bank M1: read slack -) \
+	$(call bad_input_check,pin-order,7_final.odb,$(CHECK_OPENROAD) $(BAD_GENERATORS)/pin_order_swap.tcl,\
+	  CHECK_DB=$$bad $(CHECK_OPENROAD) signoff/checks/pin_order.tcl,pin_order: south: in_ready at .* is not after in_valid) \
+	$(call bad_input_check,vt-share,7_final.odb,$(CHECK_OPENROAD) $(BAD_GENERATORS)/vt_share_slvt.tcl,\
+	  CHECK_DB=$$bad $(CHECK_OPENROAD) signoff/checks/vt_share.tcl,vt_share: SLVT is .* above the specification) \
+	$(call bad_input_check,area-shape,7_final.odb,$(CHECK_OPENROAD) $(BAD_GENERATORS)/area_shape_tall_die.tcl,\
+	  CHECK_DB=$$bad $(CHECK_OPENROAD) signoff/checks/area_shape.tcl,area_shape: die aspect .* is outside) \
+	$(call bad_input_check,m6-budget,7_final.def,python3 $(BAD_GENERATORS)/m6_budget_stripe.py,\
+	  CHECK_DEF=$$bad python3 signoff/checks/m6_budget.py,m6_budget: bank M1: 1 M6 supply stripes in its read band) \
+	$(call bad_input_check,scan-shift,7_final.odb,$(CHECK_OPENROAD) $(BAD_GENERATORS)/scan_shift_open_si.tcl,\
+	  CHECK_DB=$$bad python3 signoff/checks/scan_shift.py,scan_shift: chain [0-9]+ breaks) \
+	$(call bad_input_check,xprop,7_final.v,python3 $(BAD_GENERATORS)/xprop_ack_no_reset.py,\
+	  CHECK_NETLIST=$$bad python3 signoff/checks/xprop.py,xprop: final netlist: a control output was unknown) \
+	if [ -n "$$failed" ]; then echo "FAIL own-checks-bad:$$failed"; exit 1; fi; \
+	echo "PASS own-checks-bad: every own script failed on its bad input"

@@ -90,8 +90,12 @@ def main():
     for item in statements(text, "SPECIALNETS"):
         for route in re.finditer(r"(?:ROUTED|NEW) M6 (\d+) .*?\( (-?\d+) (-?\d+) \) \( (\*|-?\d+) (\*|-?\d+) \)", item):
             width = int(route[1])
+            x0 = int(route[2])
             y = int(route[3])
-            power.append((y - width / 2, y + width / 2))
+            x1 = x0 if route[4] == "*" else int(route[4])
+            if route[5] != "*" and int(route[5]) != y:
+                fail(f"M6 supply wire that is not horizontal: {route[0]}")
+            power.append((min(x0, x1), max(x0, x1), y - width / 2, y + width / 2))
 
     lines = [f"M6 over the banks, from {DEF}", "",
              f"{'bank':<6} {'x um':>8} {'y um':>8} {'orient':>6} {'tracks used':>12} {'in read band':>13} "
@@ -107,7 +111,8 @@ def main():
                   and min(piece[0], piece[2]) < right and max(piece[0], piece[2]) > left}
         in_band = {track for track in tracks if track <= band_top}
         power_in_band = [stripe for stripe in power
-                         if stripe[1] > bottom and stripe[0] < band_top]
+                         if stripe[0] < right and stripe[1] > left
+                         and stripe[3] > bottom and stripe[2] < band_top]
         lines.append(f"{name:<6} {x:8.2f} {y:8.2f} {orient:>6} {len(tracks):12d} {len(in_band):13d} "
                      f"{band_tracks:12d} {len(power_in_band):14d}")
         if len(in_band) > band_tracks:
