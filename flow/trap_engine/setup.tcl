@@ -85,9 +85,11 @@ set branch_percentile 90
 set branch_tolerance_ps 10
 set port_tolerance_ps 10
 set hold_margin_ps 10
-# Hold on global-route parasitics came out up to 30 ps better than after extraction of the routed
-# layout, on the scan inputs and the banks' write data, so the last hold repair keeps more margin.
-set grt_hold_margin_ps 20
+# The first pass, repaired with a 10 ps margin at global route, kept +0.3 ps at sign-off on the
+# banks' write data and +3 ps elsewhere. The last repair keeps a little more margin, and the
+# banks' 50 ps hold time counts a fifth more for it.
+set grt_hold_margin_ps 12
+set bank_hold_derate 1.2
 # The kit's delay cells are barred with the rest of the *xp* cells. Hold repair gets them back,
 # since the banks' 50 ps hold would take several plain buffers an input.
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
