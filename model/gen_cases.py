@@ -680,7 +680,8 @@ def generate(directory):
 def check(directory):
     with tempfile.TemporaryDirectory() as scratch:
         generate(Path(scratch))
-        comparison = filecmp.dircmp(scratch, directory)
+        # tests/cases/checks holds the own checks' bad-input generators, not bench cases
+        comparison = filecmp.dircmp(scratch, directory, ignore=filecmp.DEFAULT_IGNORES + ["checks"])
         problems = list(comparison.left_only) + list(comparison.right_only)
         for name, sub in comparison.subdirs.items():
             problems += [f"{name}/{file}" for file in sub.left_only + sub.right_only]
