@@ -35,7 +35,15 @@ if {$setup_slack >= $eco_setup_margin_ps && $hold_slack >= $eco_hold_margin_ps} 
 # repair
 # Only new and resized cells may move, so every other cell is locked while they are legalised.
 set before {}
-foreach inst [$block getInsts] { dict set before [$inst getName] [[$inst getMaster] getName] }
+set fill {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  dict set before [$inst getName] [$master getName]
+  if {[$master isFiller]} {
+    lappend fill [list [$inst getName] $master {*}[$inst getLocation] [$inst getOrient] \
+      [$master getWidth] [$master getHeight]]
+  }
+}
 remove_fillers
 global_route -start_incremental
 repair_timing -setup -setup_margin $eco_setup_margin_ps
@@ -61,9 +69,32 @@ detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 
+# The fill goes back where no new cell landed, and plain fillers take the gaps beside the new
+# cells. New decap cells would break M1 spacing to the wires routed around them.
+set boxes {}
+foreach inst $changed {
+  set box [$inst getBBox]
+  lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set restored 0
+foreach item $fill {
+  lassign $item name master x y orient width height
+  set clear 1
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x < $x1 && $x + $width > $x0 && $y < $y1 && $y + $height > $y0} { set clear 0 }
+  }
+  if {!$clear} continue
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  incr restored
+}
+puts "eco: [llength $fill] fill cells, $restored put back"
 set fillers {}
 foreach vt [concat $vt_list RVT] {
-  foreach cell $fill_cells { lappend fillers ${cell}_ASAP7_75t_[dict get $vt_tag $vt] }
+  foreach cell {FILLER FILLERxp5} { lappend fillers ${cell}_ASAP7_75t_[dict get $vt_tag $vt] }
 }
 filler_placement $fillers
 global_connect
