@@ -69,34 +69,49 @@ detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 
-# The fill goes back where no new cell landed, and plain fillers take the gaps beside the new
-# cells. New decap cells would break M1 spacing to the wires routed around them.
+# The fill goes back where no new cell landed, because new decap cells would break M1 spacing to
+# the wires routed around them. What a new cell leaves of a filler's place gets one-site fillers of
+# that filler's flavour. The placer's own filler placement would fill over the kept fill.
 set boxes {}
 foreach inst $changed {
   set box [$inst getBBox]
   lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 set restored 0
+set pieces 0
 foreach item $fill {
   lassign $item name master x y orient width height
-  set clear 1
+  set covered {}
   foreach box $boxes {
     lassign $box x0 y0 x1 y1
-    if {$x < $x1 && $x + $width > $x0 && $y < $y1 && $y + $height > $y0} { set clear 0 }
+    if {$x < $x1 && $x + $width > $x0 && $y < $y1 && $y + $height > $y0} { lappend covered [list $x0 $x1] }
   }
-  if {!$clear} continue
-  set inst [odb::dbInst_create $block $master $name]
-  $inst setOrient $orient
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  incr restored
+  if {![llength $covered]} {
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr restored
+    continue
+  }
+  regexp {_ASAP7_75t_(SL|L|R)$} [$master getName] -> flavour
+  set site_filler [[ord::get_db] findMaster FILLERxp5_ASAP7_75t_$flavour]
+  set step [$site_filler getWidth]
+  for {set site $x} {$site < $x + $width} {incr site $step} {
+    set free 1
+    foreach span $covered {
+      if {$site < [lindex $span 1] && $site + $step > [lindex $span 0]} { set free 0 }
+    }
+    if {!$free} continue
+    set inst [odb::dbInst_create $block $site_filler ${name}_eco_$site]
+    $inst setOrient $orient
+    $inst setLocation $site $y
+    $inst setPlacementStatus PLACED
+    incr pieces
+  }
 }
-puts "eco: [llength $fill] fill cells, $restored put back"
-set fillers {}
-foreach vt [concat $vt_list RVT] {
-  foreach cell {FILLER FILLERxp5} { lappend fillers ${cell}_ASAP7_75t_[dict get $vt_tag $vt] }
-}
-filler_placement $fillers
+puts "eco: [llength $fill] fill cells, $restored put back, $pieces one-site fillers beside new cells"
+check_placement -verbose
 global_connect
 
 # The nets of every changed cell lose their wires and are routed again.
