@@ -19,9 +19,10 @@ R5 also the four-state simulation of the netlist synthesized at commit 01c6f94. 
 passed on the first routed layout (commit 01c6f94): global route had no
 overflow, and the routed M6 use over every bank stays at or below 76 of the
 284 tracks of its read band, with no M6 supply stripe in any read band. R9
-stays open until a routed layout is back at 54% utilization: the first pass
-ended at 57.1%, and the outline re-fixed from it gives 53.4% at global
-route.
+and G1 passed on the third routed pass (flow of commit 87b575b): 53.6%
+utilization at 260.06 x 173.34 um, and a static drop of 1.30% (VDD) and
+1.45% (VSS) in the sign-off run, with the M6 use over every bank at or below
+65 of the 284 tracks of its read band.
 
 ==== ======== ============================================ ========================================== ==================== ======
 ID   Severity Failing case                                 Fix                                        Covered by           Status
@@ -72,7 +73,7 @@ R8   serious  Output beat k needs beat k+1 of the live     Steps stream across l
               per line (2,048 pixels in 1,025 cycles), or  one beat behind, and the flush covers two
               with a one-beat lag a job end that waits for lines and one step.
               a third flush line.
-R9   minor    A core sized from 7,000 um2 of synthesized   Logic is budgeted at about 8,700 um2 and   utilization script   open
+R9   minor    A core sized from 7,000 um2 of synthesized   Logic is budgeted at about 8,700 um2 and   utilization script   pass
               logic leaves out about 7,400 SRAM hold       the core at about 252 x 168 um. The
               buffers and 8 to 24% growth up to routing,   outline is fixed from the placed area at
               and ends at 57 to 59% utilization.           RTL freeze.
@@ -115,8 +116,8 @@ D1   serious  With two row word registers a word captured  A third row word entr
               than edge 3. A probe counted 412 such cycles capture register always hands its word on  in every bench run
               in the stall-free workload and up to 13,789  at edge 3.
               with 50% stalls on both sides.
-G1   serious  Each bank draws 6.9 mA (2 mW by the          Each bank gets M5 straps every 1.35 um,    sign-off ir on the   open
-              specification plus its Liberty power) into   M6 every 5.4 um and two M7 straps up to    next routed pass
+G1   serious  Each bank draws 6.9 mA (2 mW by the          Each bank gets M5 straps every 1.35 um,    sign-off ir on the   pass
+              specification plus its Liberty power) into   M6 every 5.4 um and two M7 straps up to    third routed pass
               three M5 straps, and the M6 straps skipped   M8. The M8 and M9 mesh halves its pitch.
               every read band. Bank C3's current ran       M6 straps stay out of the read bands,
               along M6 to the nearest M7 outside the arm   held off by obstructions while the grid

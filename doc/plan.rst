@@ -682,10 +682,18 @@ Risks
 Status
 ======
 
-RTL freeze has not been declared. The outline is fixed at RTL freeze from the
-placed area, so the core size and region coordinates above are the plan and
-not yet final. The first full pass on the 252 x 168 um core ended at 57.1%
-utilization after the clock tree and its hold buffers, so the flow now uses a
-core of 260.06 x 173.34 um (45,080 um2, the same 3:2), sized from that pass's
-cell area plus about 2% growth to routing. It gives 53.4% at global route. The
-regions keep their structure, scaled to the new core.
+RTL freeze is declared on the RTL of commit 0b43d10, which is unchanged
+since. The runs after it called for no RTL change: the misses of the first
+full pass were in the power grid and the outline, and the third pass met
+setup in both modes at every corner. From here on an RTL change needs a
+reason from a report, a review or a failing test.
+
+The outline is fixed with the freeze. The core is 260.06 x 173.34 um
+(45,080 um², 3:2, long side south) in a die of 263.30 x 176.58 um. On the
+third routed pass the standard cells, taps included, take 10,133 um² and the
+banks 14,045 um², 24,178 um² in all. At 54% that would need a core of
+44,774 um², 259.2 x 172.8 um at 3:2, so the fixed core is within 0.4% of it
+on each side and is filled to 53.6%. The region coordinates above were
+worked out for the first pass's 252 x 168 um core. The floorplan script
+derives the same regions from the fixed core, so on the layout they are about
+3% larger.

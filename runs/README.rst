@@ -18,6 +18,11 @@ Run                            Commit   Stage        WNS (ps)   TNS (ps)  Hold  
 `first-grt`_, second try       01c6f94  global route -24.1      -169      -7.2     0         n/a   10,104
 `first-route`_                 01c6f94  GDS          +15.8 (b)  0 (b)     -16.0    0         0 (c) 10,104
 `second-grt`_                  3d820c7  global route +0.8       0         +9.4     0         n/a   10,039
+`grid-ir`_ (first pass, grid)  5087f3f  IR analysis  n/a        n/a       n/a      n/a       n/a   n/a
+`third-pass`_, first try       5087f3f  GRT stopped  n/a        n/a       n/a      n/a       n/a   n/a
+`third-pass`_                  87b575b  global route +0.8       0         +11.9    0         n/a   10,133
+`third-pass`_                  87b575b  GDS          +36.3 (b)  0 (b)     -10.2    0         0 (c) 10,133
+`third-pass`_, ECO             dcc99c5  ECO stopped  n/a        n/a       n/a      n/a       n/a   n/a
 ============================== ======== ============ ========== ========= ======== ========= ===== ============
 
 (a) placement with ideal clocks; the clock tree stage stopped.
@@ -28,3 +33,5 @@ Run                            Commit   Stage        WNS (ps)   TNS (ps)  Hold  
 .. _first-grt: first-grt.rst
 .. _first-route: first-route.rst
 .. _second-grt: second-grt.rst
+.. _grid-ir: grid-ir.rst
+.. _third-pass: third-pass.rst
