@@ -21,13 +21,14 @@ PLACE := $(BUILD_DIR)/3_place.odb
 CTS := $(BUILD_DIR)/4_cts.odb
 GRT := $(BUILD_DIR)/5_grt.odb
 ROUTE := $(BUILD_DIR)/6_route.odb
+ECO := $(BUILD_DIR)/6_eco.odb
 FINAL := $(BUILD_DIR)/7_final.odb
 GDS := $(BUILD_DIR)/7_final.gds
 TIMING_MODES := func shift
 GRT_TIMING := $(TIMING_MODES:%=$(BUILD_DIR)/reports/grt.%.rpt)
 FINAL_TIMING := $(TIMING_MODES:%=$(BUILD_DIR)/reports/final.%.rpt)
 
-.PHONY: all synth floorplan place cts grt route final ci-flow check-floorplan clean FORCE
+.PHONY: all synth floorplan place cts grt route eco final ci-flow check-floorplan clean FORCE
 .PHONY: test model-test cases-check bench early signoff
 all: final
 synth: $(SYNTH)
@@ -36,6 +37,7 @@ place: $(PLACE)
 cts: $(CTS)
 grt: $(GRT) $(GRT_TIMING)
 route: $(ROUTE)
+eco: $(ECO)
 final: $(GDS) $(FINAL_TIMING)
 
 # Each stage depends on a hash of its inputs that changes only with their content.
@@ -48,7 +50,8 @@ $(HASH)/place.sha256: $(FLOW_DIR)/stages/place.tcl $(LIBRARY) $(SETUP) $(SDC_FIL
 $(HASH)/cts.sha256: $(FLOW_DIR)/stages/cts.tcl $(FLOW_DIR)/$(DESIGN)/clock.tcl $(LIBRARY) $(SETUP) $(SDC_FILE) $(PLACE)
 $(HASH)/grt.sha256: $(FLOW_DIR)/stages/grt.tcl $(LIBRARY) $(SETUP) $(SDC_FILE) $(CTS)
 $(HASH)/route.sha256: $(FLOW_DIR)/stages/route.tcl $(LIBRARY) $(SETUP) $(SDC_FILE) $(GRT)
-$(HASH)/final.sha256: $(FLOW_DIR)/stages/final.tcl $(LIBRARY) $(SETUP) $(SDC_FILE) $(ROUTE)
+$(HASH)/eco.sha256: $(FLOW_DIR)/stages/eco.tcl $(FLOW_DIR)/$(DESIGN)/eco.tcl $(LIBRARY) $(SETUP) $(SDC_FILE) $(ROUTE)
+$(HASH)/final.sha256: $(FLOW_DIR)/stages/final.tcl $(FLOW_DIR)/$(DESIGN)/eco.tcl $(LIBRARY) $(SETUP) $(SDC_FILE) $(ECO)
 
 # Each stage records its run time and peak memory beside its log.
 run_stage = @mkdir -p $(LOG) && /usr/bin/time -f "$(1) %e s %M kB" -o $(LOG)/$(1).time \
@@ -73,6 +76,9 @@ $(GRT): $(HASH)/grt.sha256
 $(ROUTE): $(HASH)/route.sha256
 	$(call run_stage,route)
 
+$(ECO): $(HASH)/eco.sha256
+	$(call run_stage,eco)
+
 $(GDS): $(HASH)/final.sha256
 	$(call run_stage,final)
 
@@ -84,7 +90,7 @@ run_timing = @mkdir -p $(LOG) && TIMING_STAGE=$(1) TIMING_MODE=$(2) TIMING_SDC=c
 $(BUILD_DIR)/reports/grt.%.rpt: $(GRT) constraints/%.sdc $(FLOW_DIR)/stages/timing.tcl
 	$(call run_timing,grt,$*)
 
-$(BUILD_DIR)/reports/final.%.rpt: $(GDS) constraints/%.sdc $(FLOW_DIR)/stages/timing.tcl
+$(BUILD_DIR)/reports/final.%.rpt: $(GDS) constraints/%.sdc $(FLOW_DIR)/stages/timing.tcl $(FLOW_DIR)/$(DESIGN)/eco.tcl
 	$(call run_timing,final,$*)
 
 FLOORPLAN_CHECK_DB ?= $(PLACE)

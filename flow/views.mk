@@ -25,7 +25,7 @@ VIEWS_NETLIST := $(VIEWS_DIR)/$(DESIGN).v
 VIEWS_SDC := $(VIEWS_DIR)/$(DESIGN).sdc
 VIEWS_MODEL_SDC := $(VIEWS_WORK)/func_model.sdc
 VIEWS_CHECKS := $(VIEWS_WORK)/check_abstract.rpt $(VIEWS_WORK)/check_netlist.rpt
-VIEWS_SCRIPTS := $(FLOW_DIR)/stages/views.tcl $(FLOW_DIR)/lib/platform.tcl $(FLOW_DIR)/$(DESIGN)/setup.tcl
+VIEWS_SCRIPTS := $(FLOW_DIR)/stages/views.tcl $(FLOW_DIR)/lib/platform.tcl $(FLOW_DIR)/$(DESIGN)/setup.tcl $(FLOW_DIR)/$(DESIGN)/eco.tcl
 
 # One OpenROAD session per group of views, with the run-time copies of Liberty files under the
 # views' own work folder. A constraint that matches nothing only warns, so the log is searched

@@ -1,13 +1,15 @@
-# Final stage: 6_route.odb to 7_final.odb, the netlist, DEF, GDS, parasitics and a layout picture
+# Final stage: 6_eco.odb to 7_final.odb, the netlist, DEF, GDS, parasitics and a layout picture
 
 source $::env(FLOW_DIR)/lib/platform.tcl
 source $::env(FLOW_DIR)/lib/report.tcl
 source $::env(FLOW_DIR)/$::env(DESIGN)/setup.tcl
+source $::env(FLOW_DIR)/$::env(DESIGN)/eco.tcl
 set build $::env(BUILD_DIR)
 set ::clock_tree_built 1
 
 read_platform
-read_stage $build/6_route.odb
+read_eco_liberty
+read_stage $build/6_eco.odb
 
 # Views are written ahead of extraction, which drops the router's patches.
 save_stage $build/7_final.odb

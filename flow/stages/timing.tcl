@@ -4,6 +4,7 @@ source $::env(FLOW_DIR)/lib/platform.tcl
 source $::env(FLOW_DIR)/lib/report.tcl
 source $::env(FLOW_DIR)/lib/skew.tcl
 source $::env(FLOW_DIR)/$::env(DESIGN)/setup.tcl
+source $::env(FLOW_DIR)/$::env(DESIGN)/eco.tcl
 set build $::env(BUILD_DIR)
 set stage $::env(TIMING_STAGE)
 set mode $::env(TIMING_MODE)
@@ -13,6 +14,7 @@ set corners {slow fast typical}
 # The port budgets take the register nearest the mean clock arrival as their reference, so the
 # constraints are read once the parasitics are in.
 read_platform $corners
+if {$stage eq "final"} { read_eco_liberty $corners }
 read_stage $build/[dict get {grt 5_grt final 7_final} $stage].odb
 if {$stage eq "final"} {
   foreach corner $corners { read_spef -corner $corner $build/7_final.spef }

@@ -2,6 +2,7 @@
 
 source $::env(FLOW_DIR)/lib/platform.tcl
 source $::env(FLOW_DIR)/$::env(DESIGN)/setup.tcl
+source $::env(FLOW_DIR)/$::env(DESIGN)/eco.tcl
 set thread_count $::env(VIEWS_THREADS)
 set view $::env(VIEW)
 set database $::env(VIEWS_DB)
@@ -146,6 +147,7 @@ switch -- $view {
     set spef $directory/${design}_$corner.spef
     set model $directory/${design}_$corner.lib
     read_platform [list $corner]
+    read_eco_liberty [list $corner]
     read_db [require $database]
     set block [ord::get_db_block]
 
@@ -189,6 +191,7 @@ switch -- $view {
     set netlist $directory/$design.v
     set sdc $directory/$design.sdc
     read_platform
+    read_eco_liberty
     read_db [require $database]
     foreach corner {slow fast} {
       read_spef -corner $corner [require $directory/${design}_$corner.spef]
@@ -321,6 +324,7 @@ switch -- $view {
   check_netlist {
     # Netlist, slow parasitics and SDC must read together in a plain timing session.
     read_platform {slow}
+    read_eco_liberty {slow}
     read_verilog [require $directory/$design.v]
     link_design $design
     read_spef [require $directory/${design}_slow.spef]
