@@ -24,7 +24,7 @@ set swapped {}
 foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
   set start [get_full_name [get_property $path startpoint]]
   set end [get_full_name [get_property $path endpoint]]
-  set slack [expr {1e12 * [get_property $path slack]}]
+  set slack [get_property $path slack]
   set bterm [$block findBTerm $start]
   if {$bterm eq "NULL"} { error [format "eco: hold miss of %.1f ps from %s to %s has no input port to mend" $slack $start $end] }
   set buffers {}
