@@ -77,7 +77,10 @@ $(ROUTE): $(HASH)/route.sha256
 	$(call run_stage,route)
 
 $(ECO): $(HASH)/eco.sha256
-	$(call run_stage,eco)
+	@mkdir -p $(LOG)
+	ECO_STEP=extract $(OPENROAD) -log $(LOG)/eco_extract.log $(FLOW_DIR)/stages/eco.tcl
+	ECO_STEP=apply /usr/bin/time -f "eco %e s %M kB" -o $(LOG)/eco.time \
+	  $(OPENROAD) -log $(LOG)/eco.log $(FLOW_DIR)/stages/eco.tcl
 
 $(GDS): $(HASH)/final.sha256
 	$(call run_stage,final)

@@ -12,10 +12,15 @@ read_eco_liberty
 read_stage $build/6_route.odb
 set block [ord::get_db_block]
 
-# parasitics of the routed layout
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build/6_eco.spef
+# Parasitics of the routed layout come from a session of their own, because the extraction drops
+# the router's patches from the database in memory, and the GDS would then lack them.
+if {$::env(ECO_STEP) eq "extract"} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $build/6_eco.spef.tmp
+  file rename -force $build/6_eco.spef.tmp $build/6_eco.spef
+  return
+}
 foreach corner {slow fast} { read_spef -corner $corner $build/6_eco.spef }
 read_sdc $::env(SDC_FILE)
 
