@@ -108,19 +108,32 @@ of chain 2, ``u_output_stage.entry[1860]_reg``, sits behind an
 buffer drives 16 fF of wire to it. Global route had estimated every hold
 path at +11.9 ps or more, so its hold repair had left this one alone.
 
-An ECO on the routed layout
----------------------------
+ECO on the routed layout
+------------------------
 
-An ECO stage was written to repair hold on the extracted parasitics and
-reroute the changed nets. On this layout it found the same two endpoints and
-inserted two hold buffers (slack +3.3 ps after repair, on the flow's own
-extraction), placed them among locked cells and rerouted four nets. Its
-detailed route, however, worked through the whole design (34 GB) and
-reported 886,753 markers after 30% of its first iteration and 1,410,171 after
-60%, with the fill re-placed and with the old fill kept alike. It was
-stopped, and the stage was taken out of the flow again. The hold miss stays
-in ``signoff/pending``. Routing only the four changed nets, with the other
-wires held as they are, is the next thing to try.
+The first ECO stage (commit dcc99c5) repaired hold on the extracted
+parasitics, inserted two hold buffers (slack +3.3 ps after repair, on the
+flow's own extraction), placed them among locked cells and rerouted four
+nets. Its detailed route, however, worked through the whole design (34 GB)
+and reported 886,753 markers after 30% of its first iteration and 1,410,171
+after 60%, with the fill re-placed and with the old fill kept alike. It was
+stopped and taken out of the flow.
+
+Both misses start at an input port, whose input buffer (``BUFx4``, LVT) can
+be swapped for its RVT twin without touching a wire, since footprint and pins
+are the same. On a copy of the routed database with the two buffers swapped,
+sign-off's slack check gave hold +2.9 ps and the same setup (+36.4 ps). The
+ECO stage of commit 0184596 does this on ``6_route.odb``: it extracts the
+layout, swaps the input buffer of every port from which a hold path misses,
+and stops with an error on a miss that it cannot mend so::
+
+    eco: scan_in_2_buffer (scan_in[2], hold -8.8 ps to u_output_stage.entry[1860]_reg/SI) is now BUFx4_ASAP7_75t_R
+    eco: scan_in_0_buffer (scan_in[0], hold -2.2 ps to out_data[4]_reg/SI) is now BUFx4_ASAP7_75t_R
+    eco: hold at slow after the swaps 4.4 ps
+    eco: hold at fast after the swaps 3.1 ps
+
+The final stage then wrote the GDS again. Its own report gives setup +36.3 ps
+and hold +3.1 ps at SS, +2.4 ps at FF.
 
 Not checked here: the DRC of all 486 windows (sign-off drew 98), and timing
 of the banks beyond their typical-only view.

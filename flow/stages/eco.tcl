@@ -19,7 +19,7 @@ if {$::env(ECO_STEP) eq "extract"} {
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $build/6_eco.spef.tmp
   file rename -force $build/6_eco.spef.tmp $build/6_eco.spef
-  return
+  exit
 }
 foreach corner {slow fast} { read_spef -corner $corner $build/6_eco.spef }
 read_sdc $::env(SDC_FILE)
