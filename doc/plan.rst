@@ -685,7 +685,8 @@ Status
 RTL freeze is declared on the RTL of commit 0b43d10, which is unchanged
 since. The runs after it called for no RTL change: the misses of the first
 full pass were in the power grid and the outline, and the third pass met
-setup in both modes at every corner. From here on an RTL change needs a
+setup and hold in both modes at every corner, the last two hold paths by an
+ECO that swaps two scan input buffers to RVT. From here on an RTL change needs a
 reason from a report, a review or a failing test.
 
 The outline is fixed with the freeze. The core is 260.06 x 173.34 um

@@ -22,7 +22,8 @@ Run                            Commit   Stage        WNS (ps)   TNS (ps)  Hold  
 `third-pass`_, first try       5087f3f  GRT stopped  n/a        n/a       n/a      n/a       n/a   n/a
 `third-pass`_                  87b575b  global route +0.8       0         +11.9    0         n/a   10,133
 `third-pass`_                  87b575b  GDS          +36.3 (b)  0 (b)     -10.2    0         0 (c) 10,133
-`third-pass`_, ECO             dcc99c5  ECO stopped  n/a        n/a       n/a      n/a       n/a   n/a
+`third-pass`_, ECO reroute     dcc99c5  ECO stopped  n/a        n/a       n/a      n/a       n/a   n/a
+`third-pass`_, ECO swap        50fe39b  GDS          +36.3 (b)  0 (b)     +2.4     0         0 (c) 10,133
 ============================== ======== ============ ========== ========= ======== ========= ===== ============
 
 (a) placement with ideal clocks; the clock tree stage stopped.

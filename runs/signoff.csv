@@ -6,7 +6,7 @@ trap_engine,core_area_um2,45079.5
 trap_engine,die_area_um2,46494.2
 trap_engine,excepted_endpoints,0
 trap_engine,exceptions,2
-trap_engine,hold_slack_ns,-0.009969
+trap_engine,hold_slack_ns,0.002866
 trap_engine,period_ns,1
 trap_engine,power_mw,119.978
 trap_engine,setup_slack_ns,0.036431

@@ -123,7 +123,7 @@ Both misses start at an input port, whose input buffer (``BUFx4``, LVT) can
 be swapped for its RVT twin without touching a wire, since footprint and pins
 are the same. On a copy of the routed database with the two buffers swapped,
 sign-off's slack check gave hold +2.9 ps and the same setup (+36.4 ps). The
-ECO stage of commit 0184596 does this on ``6_route.odb``: it extracts the
+ECO stage (commit 0184596, final form 50fe39b) does this on ``6_route.odb``: it extracts the
 layout, swaps the input buffer of every port from which a hold path misses,
 and stops with an error on a miss that it cannot mend so::
 
@@ -134,6 +134,34 @@ and stops with an error on a miss that it cannot mend so::
 
 The final stage then wrote the GDS again. Its own report gives setup +36.3 ps
 and hold +3.1 ps at SS, +2.4 ps at FF.
+
+The first sign-off run on that GDS failed LVS::
+
+    fail gds/wires: 19 wires, vias or pins of the database are missing from the GDS: on M2 at 122.556 23.103 um, ...
+
+The ECO stage had extracted the layout in the session that then saved the
+database, and the extraction drops the router's patches from the database in
+memory. Since commit 219ff95 (with 50fe39b) the stage extracts in a session of its own and
+the swap session reads that SPEF, so the saved database keeps every wire.
+
+With the fixed stage, the whole sign-off run (started at commit 50fe39b,
+``--record``) ended::
+
+    PASS  lvs          7 of 7 items passed
+    PASS  slack        36 of 36 items passed
+    SIGNOFF PASS trap_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+================== ============ ============ ============
+Figure             SS           TT           FF
+================== ============ ============ ============
+setup (func)       +36.4 ps     +194.5 ps    +255.7 ps
+setup (shift)      +5,436 ps    +5,597 ps    +5,687 ps
+hold (both modes)  +3.3 ps      +4.0 ps      +2.9 ps
+================== ============ ============ ============
+
+IR drop 1.30% (VDD) and 1.45% (VSS), power 120.0 mW, DRC and LVS clean, and
+the project's own scripts all pass on this layout. The hand-off views were
+built from it with ``make views``.
 
 Not checked here: the DRC of all 486 windows (sign-off drew 98), and timing
 of the banks beyond their typical-only view.

@@ -19,30 +19,30 @@ Flow runs are recorded in [runs/](runs/README.rst).
 
 ## Status
 
-The block is **not signed off**: hold misses at two scan inputs by up to
-10 ps. Everything else passes.
+The block is **signed off**: the whole `signoff` run on the third pass's
+layout gave SIGNOFF PASS, and the project's own scripts all pass on it.
 
 RTL freeze is declared on the RTL of commit 0b43d10, and the outline is fixed
 at 260.06 x 173.34 um of core (die 263.30 x 176.58 um). Later RTL changes need
 a reason from a report, a review or a failing test.
 
-Figures below come from the third pass: the flow of commit 87b575b run from
-synthesis to GDS (run record [third-pass](runs/third-pass.rst)), and the
-whole `signoff` run on that layout, started at commit 5d4fdae (same flow,
-RTL, bench and sign-off configuration) with the pending list of the commit
-that records it, and with `--record` into `runs/signoff.csv`. Its verdict is
-SIGNOFF OPEN: 27 checks passed, slack is open on the hold misses listed in
-`signoff/pending`, and six checks do not apply. The
-project's own scripts (`make own-checks`) all pass on the same layout, and
-each of them fails on a deliberately bad input (`make own-checks-bad`,
-[record](runs/own-checks-bad-inputs.rst)). The banks have a typical-only
-timing view (derated by 10%), so the bank timing figures are estimates.
+Figures below come from the third pass: the flow of commit 50fe39b run from
+synthesis to GDS, where the stages up to routing are those of commit 87b575b
+and the ECO stage swaps the input buffers of two scan inputs to mend hold
+(run record [third-pass](runs/third-pass.rst)). The whole `signoff` run on
+that layout was started at commit 50fe39b with `--record` into
+`runs/signoff.csv`. Its verdict is SIGNOFF PASS: 28 checks passed and six do
+not apply. The project's own scripts (`make own-checks`) all pass on the same
+layout, and each of them fails on a deliberately bad input
+(`make own-checks-bad`, [record](runs/own-checks-bad-inputs.rst)). The banks
+have a typical-only timing view (derated by 10%), so the bank timing figures
+are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput | 2 pixels per cycle | 2.000000 | bench `+test=workload` |
 | Setup | 1.0 GHz, 30 ps uncertainty, 5% OCV | +36.4 ps SS, +194.5 ps TT, +255.7 ps FF (func); +5,436 ps (shift, SS) | signoff slack |
-| Hold | 8 ps uncertainty, every corner | **-10.0 ps SS, -2.7 ps TT, -1.0 ps FF** at `scan_in[2]` (both modes); every other endpoint met | signoff slack |
+| Hold | 8 ps uncertainty, every corner | +3.3 ps SS, +4.0 ps TT, +2.9 ps FF (func and shift) | signoff slack |
 | Size | about 50,000 cells (NEIGHBORS 12 to 24) | 49,502 cells synthesized, NEIGHBORS 16 | signoff size |
 | Utilization | 54% | 53.6% | signoff placement, area_shape |
 | Outline | about 3:2, long side south | die 263.30 x 176.58 um (1.491) | signoff placement, area_shape |
@@ -61,20 +61,12 @@ timing view (derated by 10%), so the bank timing figures are estimates.
 
 Closed: the specification and interface, the reference model and bench
 cases, the full-size RTL and its bench, RTL freeze, coverage and mutants,
-gate-level simulation, equivalence, crossings, setup in both modes at every
-corner, clocks, electrical rules, the power grid and IR drop, utilization
-and outline, DRC, LVS and routing, the bank table, and the hand-off views
-(`make views`) built from this layout.
+gate-level simulation, equivalence, crossings, setup and hold in both modes
+at every corner, clocks, electrical rules, the power grid and IR drop,
+utilization and outline, DRC, LVS and routing, the bank table, and the
+hand-off views (`make views`) built from this layout.
 
-Open:
-
-* Hold at `scan_in[2]` (first flop of chain 2) and `scan_in[0]`, by 10.0
-  and 3.4 ps at SS. The first flop of chain 2 is clocked 58 ps after the
-  register that the port's input delay refers to. Two hold buffers fix it on
-  the flow's own extraction, but an ECO stage that placed them and rerouted
-  the four changed nets made the detailed router work through the whole
-  design with over a million markers, so it was stopped and taken out of the
-  flow (see the run record). The next try routes only the changed nets.
+Open: nothing in sign-off.
 
 Weaknesses seen and listed:
 
