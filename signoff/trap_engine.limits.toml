@@ -77,3 +77,18 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_pixels_per_cycle"
 min = 2.0
+
+# Outline at RTL freeze: standard cells and taps 10,133 um2 plus 20 banks 14,045 um2
+# give a core of 44,774 um2 at 54% utilization, 259.2 x 172.8 um at 3:2, and a die of
+# about 46,200 um2 with its margin. The bounds hold utilization within about 53.5% to 55%
+# once the core snaps to rows and tracks.
+[[goal]]
+figure = "die_area_um2"
+min = 45400
+max = 46500
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"   # about 3:2 with the long side south
+min = 1.45
+max = 1.55
