@@ -33,6 +33,7 @@
       "+test=onelines +seed=2 +stall_out=40",
       "+test=late",
       "+test=reset +seed=3",
+      "+test=reset +seed=3 +verilator+rand+reset+2 +verilator+seed+18",
       "+test=framing",
       "+test=regs",
       "+test=snapshot +seed=4 +stall_out=20"

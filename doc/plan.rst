@@ -435,7 +435,14 @@ before that, it would take the old request as a new one. The reset must
 therefore cover those 8 cycles plus the two reset register stages, which is
 10 cycles. All pipelines are cleared at one edge once ``rst`` is high, and
 the clock gates are open, so the pipelines add nothing. We specify 16 cycles,
-which leaves 6 cycles of margin. The testbench applies 16.
+which leaves 6 cycles of margin. The testbench applies 16, at power-on as
+well as in traffic.
+
+A random start state is covered by a second run of the reset case, in which
+Verilator sets every register and SRAM word to random values from a fixed
+seed (``+verilator+rand+reset+2``). Its power-on reset is the minimum 16
+cycles. The case then resets twice in mid-traffic, and after two of its four
+resets a beat transfers in the first cycle, which the testbench counts.
 
 
 Clocks, modes and test

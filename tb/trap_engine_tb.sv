@@ -8,7 +8,6 @@ module trap_engine_tb;
   localparam int IN_DEPTH = 1 << 20;
   localparam int OUT_DEPTH = 1 << 20;
   localparam int REG_DEPTH = 1 << 16;
-  localparam int POWER_ON_RESET_CYCLES = 20;
   localparam int RESET_CYCLES = 16;
   localparam int HOLD_LIMIT = 8;
   localparam int DRAIN_CYCLES = 400;
@@ -253,12 +252,14 @@ module trap_engine_tb;
   logic [3:0] rst_n_history = '1;
   logic edge_out_ready = 0;
   logic edge_reg_req = 0;
+  logic edge_in_taken = 0;
 
   always @(posedge clk) begin
     cycle = cycle + 1;
     rst_n_history = {rst_n_history[2:0], rst_n};
     edge_out_ready = out_ready;
     edge_reg_req = reg_req;
+    edge_in_taken = in_valid && in_ready;
   end
 
   // failure report of one output beat
@@ -305,6 +306,8 @@ module trap_engine_tb;
   logic seen_out_last = 0;
   logic [63:0] seen_out_data = '0;
   logic last_reg_req = 0;
+  bit after_reset = 0;
+  int first_cycle_transfers = 0;
 
   always @(negedge clk) begin
     bit in_reset;
@@ -318,8 +321,9 @@ module trap_engine_tb;
 
     if (!started) begin
       started = in_reset;
-      if (started && (in_ready || out_valid || reg_ack))
-        fail($sformatf("in reset: in_ready %0b out_valid %0b reg_ack %0b, all must be low", in_ready, out_valid, reg_ack));
+      if (started && (in_ready || out_valid || out_first || out_last || reg_ack || reg_rdata != 0))
+        fail($sformatf("in reset: in_ready %0b out_valid %0b out_first %0b out_last %0b reg_ack %0b reg_rdata %08h, all must be 0",
+                       in_ready, out_valid, out_first, out_last, reg_ack, reg_rdata));
     end else begin
       // output beat
       if (seen_out_valid && edge_out_ready) begin
@@ -348,8 +352,15 @@ module trap_engine_tb;
                          seen_out_first, seen_out_last, seen_out_data, out_valid, out_first, out_last, out_data));
 
       // reset window
-      if (in_reset && (in_ready || out_valid || reg_ack))
-        fail($sformatf("in reset: in_ready %0b out_valid %0b reg_ack %0b, all must be low", in_ready, out_valid, reg_ack));
+      if (in_reset && (in_ready || out_valid || out_first || out_last || reg_ack || reg_rdata != 0))
+        fail($sformatf("in reset: in_ready %0b out_valid %0b out_first %0b out_last %0b reg_ack %0b reg_rdata %08h, all must be 0",
+                       in_ready, out_valid, out_first, out_last, reg_ack, reg_rdata));
+      if (leaving_reset && (!in_ready || out_valid || out_first || out_last))
+        fail($sformatf("first cycle after reset: in_ready %0b out_valid %0b out_first %0b out_last %0b, expected 1 0 0 0",
+                       in_ready, out_valid, out_first, out_last));
+      if (after_reset && edge_in_taken)
+        first_cycle_transfers++;
+      after_reset = leaving_reset;
 
       // output of a reset's input may be cut short
       if (entering_reset) begin
@@ -367,6 +378,8 @@ module trap_engine_tb;
       if (!in_reset && !leaving_reset && reg_ack != last_reg_req)
         fail($sformatf("reg_ack is %0b after the edge, but reg_req was %0b one edge earlier (reg_ack follows two edges after reg_req)",
                        reg_ack, last_reg_req));
+      if (!reg_ack && reg_rdata != 0)
+        fail($sformatf("reg_rdata is %08h while reg_ack is low", reg_rdata));
     end
 
     // sink
@@ -564,6 +577,10 @@ module trap_engine_tb;
   task automatic finish_pass();
     if (out_index != out_count)
       fail($sformatf("output ended at beat %0d of %0d", out_index, out_count));
+    if (reset_count > 0)
+      $display("%0d of %0d resets had an input beat taken in the first cycle after them", first_cycle_transfers, reset_count);
+    if (reset_count > 0 && first_cycle_transfers == 0)
+      fail($sformatf("none of the %0d resets had an input beat taken in the first cycle after it", reset_count));
     $display("FIGURE cycles %0d", cycle);
     if (test_name == "workload" && out_beats > 0)
       $display("FIGURE pixels_per_cycle %.6f", 2.0 * real'(out_beats) / real'(last_out_cycle - first_out_cycle + 1));
@@ -587,6 +604,7 @@ module trap_engine_tb;
     bit alongside;
     reset_phase_t phase;
 
+    $assertoff;
     void'($value$plusargs("test=%s", test_name));
     random_holds = $value$plusargs("seed=%d", seed);
     void'($value$plusargs("stall_in=%d", stall_in));
@@ -607,10 +625,20 @@ module trap_engine_tb;
              test_name, in_count, out_count, reg_count, reset_count, seed, stall_in, stall_out);
 
     // power-on reset
+    // It is as short as the reset in traffic, so that a run from a random start state tests the
+    // minimum length. The outputs before the reset acts show whether the start state is random.
+    // The design's assertions stay off until its internal reset is high, because before that
+    // they would judge the random start state.
     rst_n = 0;
     idle_inputs();
     idle_register_inputs();
-    repeat (POWER_ON_RESET_CYCLES)
+    @(negedge clk);
+    $display("start state: in_ready %0b out_valid %0b out_first %0b out_last %0b out_data %016h reg_ack %0b reg_rdata %08h",
+             in_ready, out_valid, out_first, out_last, out_data, reg_ack, reg_rdata);
+    repeat (2)
+      @(negedge clk);
+    $asserton;
+    repeat (RESET_CYCLES - 3)
       @(negedge clk);
     rst_n = 1;
     repeat (3)
