@@ -9,7 +9,7 @@ CHECK_REPORTS ?= build/checks
 CHECK_THREADS ?= 4
 export CHECK_DB CHECK_NETLIST CHECK_SYNTH_NETLIST CHECK_SPEF CHECK_DEF CHECK_REPORTS CHECK_THREADS
 
-OWN_CHECKS := bank-table pin-order vt-share area-shape m6-budget scan-shift xprop
+OWN_CHECKS := bank-table pin-order vt-share area-shape m6-budget scan-shift xprop clock-insertion
 CHECK_OPENROAD := openroad -no_init -no_splash -exit -threads $(CHECK_THREADS)
 
 # A crash prints no FAIL line of its own, so the exit status is reported here.
@@ -48,6 +48,9 @@ scan-shift:
 
 xprop:
 	$(call run_check,python3 signoff/checks/xprop.py,xprop)
+
+clock-insertion:
+	$(call run_check,$(CHECK_OPENROAD) signoff/checks/clock_insertion.tcl,clock_insertion)
 
 # Bad inputs
 # Each script must also fail, with its own FAIL line, on a deliberately bad input that a generator in
@@ -90,5 +93,7 @@ own-checks-bad:
 	  CHECK_DB=$$bad python3 signoff/checks/scan_shift.py,scan_shift: chain [0-9]+ breaks) \
 	$(call bad_input_check,xprop,7_final.v,python3 $(BAD_GENERATORS)/xprop_ack_no_reset.py,\
 	  CHECK_NETLIST=$$bad python3 signoff/checks/xprop.py,xprop: final netlist: a control output was unknown) \
+	$(call bad_input_check,clock-insertion,7_final.spef,python3 $(BAD_GENERATORS)/clock_insertion_slow_leaf.py,\
+	  CHECK_SPEF=$$bad $(CHECK_OPENROAD) signoff/checks/clock_insertion.tcl,clock_insertion: SS: port register .* from the mean clock arrival) \
 	if [ -n "$$failed" ]; then echo "FAIL own-checks-bad:$$failed"; exit 1; fi; \
 	echo "PASS own-checks-bad: every own script failed on its bad input"
