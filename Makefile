@@ -50,7 +50,7 @@ $(HASH)/place.sha256: $(FLOW_DIR)/stages/place.tcl $(LIBRARY) $(SETUP) $(SDC_FIL
 $(HASH)/cts.sha256: $(FLOW_DIR)/stages/cts.tcl $(FLOW_DIR)/$(DESIGN)/clock.tcl $(LIBRARY) $(SETUP) $(SDC_FILE) $(PLACE)
 $(HASH)/grt.sha256: $(FLOW_DIR)/stages/grt.tcl $(LIBRARY) $(SETUP) $(SDC_FILE) $(CTS)
 $(HASH)/route.sha256: $(FLOW_DIR)/stages/route.tcl $(LIBRARY) $(SETUP) $(SDC_FILE) $(GRT)
-$(HASH)/eco.sha256: $(FLOW_DIR)/stages/eco.tcl $(FLOW_DIR)/$(DESIGN)/eco.tcl $(LIBRARY) $(SETUP) $(SDC_FILE) $(ROUTE)
+$(HASH)/eco.sha256: $(FLOW_DIR)/stages/eco.tcl $(FLOW_DIR)/$(DESIGN)/eco.tcl $(LIBRARY) $(SETUP) $(SDC_FILE) constraints/shift.sdc $(ROUTE)
 $(HASH)/final.sha256: $(FLOW_DIR)/stages/final.tcl $(FLOW_DIR)/$(DESIGN)/eco.tcl $(LIBRARY) $(SETUP) $(SDC_FILE) $(ECO)
 
 # Each stage records its run time and peak memory beside its log.
@@ -79,7 +79,11 @@ $(ROUTE): $(HASH)/route.sha256
 $(ECO): $(HASH)/eco.sha256
 	@mkdir -p $(LOG)
 	ECO_STEP=extract $(OPENROAD) -log $(LOG)/eco_extract.log $(FLOW_DIR)/stages/eco.tcl
-	ECO_STEP=apply /usr/bin/time -f "eco %e s %M kB" -o $(LOG)/eco.time \
+	ECO_STEP=apply ECO_INPUT=6_route.odb ECO_OUTPUT=6_eco_func.odb /usr/bin/time -f "eco func %e s %M kB" -o $(LOG)/eco_func.time \
+	  $(OPENROAD) -log $(LOG)/eco_func.log $(FLOW_DIR)/stages/eco.tcl
+	ECO_STEP=apply ECO_INPUT=6_eco_func.odb ECO_OUTPUT=6_eco_shift.odb SDC_FILE=constraints/shift.sdc /usr/bin/time -f "eco shift %e s %M kB" -o $(LOG)/eco_shift.time \
+	  $(OPENROAD) -log $(LOG)/eco_shift.log $(FLOW_DIR)/stages/eco.tcl
+	ECO_STEP=check ECO_INPUT=6_eco_shift.odb ECO_OUTPUT=6_eco.odb /usr/bin/time -f "eco %e s %M kB" -o $(LOG)/eco.time \
 	  $(OPENROAD) -log $(LOG)/eco.log $(FLOW_DIR)/stages/eco.tcl
 
 $(GDS): $(HASH)/final.sha256
