@@ -5,6 +5,7 @@ patience = 4
 
 [vars]
 run = "build/trap_engine"
+views = "$run/views"
 
 [files]
 synth = "$run/1_synth.v"
@@ -30,3 +31,27 @@ reason = "scan flops and chains are stitched by placement after global placement
 
 [power]
 workload = "test=workload"
+
+[[rebuilt]]
+committed = "views/trap_engine.lef"
+built = "$views/trap_engine.lef"
+
+[[rebuilt]]
+committed = "views/trap_engine_slow.lib"
+built = "$views/trap_engine_slow.lib"
+
+[[rebuilt]]
+committed = "views/trap_engine_typical.lib"
+built = "$views/trap_engine_typical.lib"
+
+[[rebuilt]]
+committed = "views/trap_engine_fast.lib"
+built = "$views/trap_engine_fast.lib"
+
+[[rebuilt]]
+committed = "views/trap_engine_pins.csv"
+built = "$views/trap_engine_pins.csv"
+
+[[rebuilt]]
+committed = "views/trap_engine_banks.csv"
+built = "$views/trap_engine_banks.csv"

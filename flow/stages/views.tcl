@@ -21,6 +21,18 @@ proc commit_views {files} {
   foreach file $files { file rename -force $file.tmp $file }
 }
 
+# The committed copies must be byte-identical to the built views, so a header names the generator
+# and the database's file name only, never a date or a folder.
+proc prepend_line {file line} {
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  set channel [open $file w]
+  puts $channel $line
+  puts -nonewline $channel $text
+  close $channel
+}
+
 proc signal_bterms {block} {
   set bterms {}
   foreach bterm [$block getBTerms] {
@@ -96,6 +108,7 @@ switch -- $view {
     # Every layer that the block uses is blocked over the whole outline, so the top routes around
     # the block and never across it.
     write_abstract_lef -bloat_occupied_layers $lef.tmp
+    prepend_line $lef.tmp "# Abstract of $design, written by flow/stages/views.tcl from [file tail $database]"
 
     # pin order, south and north edges from west to east, west and east edges from south to north
     set die [$block getDieArea]
@@ -124,6 +137,7 @@ switch -- $view {
         [[$box getTechLayer] getName] [expr {$x / $dbu}] [expr {$y / $dbu}]]
     }
     set channel [open $pins.tmp w]
+    puts $channel "# Pin order of $design, written by flow/stages/views.tcl from [file tail $database]"
     puts $channel "edge,index,pin,direction,layer,x_um,y_um"
     set counts {}
     foreach edge {south west east north} {
@@ -171,11 +185,20 @@ switch -- $view {
       error "views: [llength $unrouted] signal nets of $database have no routing: [lrange $unrouted 0 9]"
     }
     set channel [open $spef.tmp]
-    set extracted [regexp -all -line {^\*D_NET } [read $channel]]
+    set text [read $channel]
     close $channel
+    set extracted [regexp -all -line {^\*D_NET } $text]
     if {$extracted == 0 || $extracted != $routed} {
       error "views: $spef.tmp holds $extracted nets, $database has $routed routed signal nets"
     }
+
+    # write_spef dates its header. The date is cleared so that the same layout gives the same
+    # parasitics file, and the views that read it are not remade for a new date alone.
+    if {![regsub -line {^\*DATE ".*"$} $text {*DATE ""} text]} { error "views: $spef.tmp has no *DATE line" }
+    set channel [open $spef.tmp w]
+    puts -nonewline $channel $text
+    close $channel
+    unset text
 
     read_spef -corner $corner $spef.tmp
     check_annotation $spef.tmp
@@ -183,6 +206,7 @@ switch -- $view {
     read_sdc [require $::env(VIEWS_MODEL_SDC)]
     report_checks -path_delay min_max -format end -group_path_count 1
     write_timing_model -library_name ${design}_$corner -cell_name $design $model.tmp
+    prepend_line $model.tmp "/* Timing model of $design at the $corner corner, written by flow/stages/views.tcl from [file tail $database] */"
     puts "views: $corner corner, $extracted nets extracted"
     commit_views [list $spef $model]
   }
@@ -230,7 +254,7 @@ switch -- $view {
 
     # every pin of the pin order on its layer, at its place and on its edge of the abstract
     set channel [open [require $directory/${design}_pins.csv]]
-    set lines [lrange [split [string trim [read $channel]] \n] 1 end]
+    set lines [lrange [lsearch -all -inline -not [split [string trim [read $channel]] \n] #*] 1 end]
     close $channel
     set counts {}
     set layers {}
