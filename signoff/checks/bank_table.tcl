@@ -79,7 +79,11 @@ proc bank_pins {cell prefix} {
 # wire length.
 set routed_lengths {}
 if {[file isfile $routed_def]} {
-  if {[file mtime $routed_def] < [file mtime $database]} { check_fail "$routed_def is older than $database" }
+  # A DEF of another layout is caught by its component count, since file dates don't survive a restore.
+  set def_components [exec grep -m 1 -E {^COMPONENTS [0-9]+ ;} $routed_def]
+  if {[lindex $def_components 1] != [llength [$block getInsts]]} {
+    check_fail "$routed_def holds [lindex $def_components 1] components, $database [llength [$block getInsts]]"
+  }
   foreach {name length} [exec python3 signoff/checks/net_lengths.py $routed_def] {
     dict set routed_lengths $name $length
   }
@@ -189,7 +193,7 @@ set header {plane slot x_um y_um orient rd_out_total_um rd_out_longest_um captur
 set directory [check_setting CHECK_REPORTS build/checks]
 file mkdir $directory
 set channel [open [file join $directory bank_table.csv] w]
-puts $channel [join $header ,]
+puts $channel "# Bank table of [$block getName] at the slow corner, written by signoff/checks/bank_table.tcl from [file tail $database]\n[join $header ,]"
 set lines [list "bank_table on $database" \
   "slow corner SS, constraints $sdc, parasitics $parasitics, clock tree [expr {$::clock_tree_built ? {propagated} : {ideal}}]" \
   "read-bus length: $length_source" "" \
