@@ -130,9 +130,12 @@ bench:
 early: $(PLACE)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE) --out build/signoff/early
 
-# the whole sign-off on the final layout, then the project's own scripts
-signoff: $(GDS)
-	signoff run $(SIGNOFF_CONFIG); status=$$?; \
+# The whole sign-off on the final layout and its views, then the project's own scripts.
+# A release run adds SIGNOFF_FLAGS=--release.
+SIGNOFF_FLAGS ?=
+
+signoff: final views
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS); status=$$?; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
