@@ -8,8 +8,10 @@ changes, and the area, timing, routing and power budgets. Each fault below was
 shown with a failing case and led to the fix now in *Trapping engine plan* and
 *Trapping engine interface*. Rows R1 to R11 come from the review of the plan,
 rows C1 to C4 from a second reading of the plan, row D1 from the review of
-the row word change made after the first full simulation runs, and row G1
-from the first sign-off run's IR drop, which changed the plan's power grid.
+the row word change made after the first full simulation runs, row G1
+from the first sign-off run's IR drop, which changed the plan's power grid, and
+row L2 from a reading of the signed-off design's tests, which changed the
+plan's test of the reset.
 
 The "covered by" column names the testbench run (by its ``+test`` name) or
 the flow run that exercises each case. A row is marked pass when that run has
@@ -123,6 +125,11 @@ G1   serious  Each bank draws 6.9 mA (2 mW by the          Each bank gets M5 str
               along M6 to the nearest M7 outside the arm   held off by obstructions while the grid
               channel, and the first routed pass dropped   is built.
               10.7% against 3%.
+L2   minor    The reset case began from the bench's        A second run of the reset case starts      ``reset`` with       pass
+              power-on state, so the minimum reset was     from random register and SRAM contents     ``+verilator+rand+
+              never applied to a random start state as     (fixed seed), with a 16-cycle power-on     reset+2``
+              the requirements ask.                        reset, two mid-traffic resets and a beat
+                                                           taken in the first cycle after reset.
 ==== ======== ============================================ ========================================== ==================== ======
 
 The review also recomputed the following and found them sound: the density
