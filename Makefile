@@ -65,7 +65,11 @@ $(FLOORPLAN): $(HASH)/floorplan.sha256
 	$(call run_stage,floorplan)
 
 $(PLACE): $(HASH)/place.sha256
-	$(call run_stage,place)
+	@mkdir -p $(LOG)
+	PLACE_STEP=legalize /usr/bin/time -f "place %e s %M kB" -o $(LOG)/place.time \
+	  $(OPENROAD) -log $(LOG)/place.log $(FLOW_DIR)/stages/place.tcl
+	PLACE_STEP=mirror /usr/bin/time -f "place mirror %e s %M kB" -o $(LOG)/place_mirror.time \
+	  $(OPENROAD) -log $(LOG)/place_mirror.log $(FLOW_DIR)/stages/place.tcl
 
 $(CTS): $(HASH)/cts.sha256
 	$(call run_stage,cts)
@@ -106,7 +110,7 @@ check-floorplan: $(PLACE)
 
 # CI: synthesis through placement, the floorplan and scan targets, and no constraint that matches nothing
 ci-flow: check-floorplan
-	@if grep -E "WARNING STA-[0-9]+\] .*(not found|no valid objects)" $(LOG)/floorplan.log $(LOG)/place.log; then \
+	@if grep -E "WARNING STA-[0-9]+\] .*(not found|no valid objects)" $(LOG)/floorplan.log $(LOG)/place.log $(LOG)/place_mirror.log; then \
 	  echo "ci-flow: a constraint matches nothing"; exit 1; fi
 
 clean:

@@ -6,6 +6,25 @@ source $::env(FLOW_DIR)/lib/report.tcl
 source $::env(FLOW_DIR)/$::env(DESIGN)/setup.tcl
 set build $::env(BUILD_DIR)
 
+# Mirroring runs in a session of its own (PLACE_STEP=mirror). After the threaded steps below,
+# optimize_mirroring flipped a different number of cells from run to run on the same input
+# (16,105 to 16,108), while on a freshly read database it gives the same result every time.
+if {$::env(PLACE_STEP) eq "mirror"} {
+  read_platform
+  read_stage $build/3_place_legal.odb $::env(SDC_FILE)
+  optimize_mirroring
+  check_placement -verbose
+  global_connect
+
+  estimate_parasitics -placement
+  save_stage $build/3_place.odb
+  report_stage place $build/reports
+  report_timing_stage place $build/reports slow
+  check_flow_constraints $build/reports
+  commit_stage $build/3_place.odb
+  exit
+}
+
 read_platform
 read_stage $build/2_floorplan.odb $::env(SDC_FILE)
 
@@ -31,13 +50,5 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin_ps
 repair_design -slew_margin $slew_margin_percent -cap_margin $cap_margin_percent
 detailed_placement
-optimize_mirroring
-check_placement -verbose
-global_connect
-
-estimate_parasitics -placement
-save_stage $build/3_place.odb
-report_stage place $build/reports
-report_timing_stage place $build/reports slow
-check_flow_constraints $build/reports
-commit_stage $build/3_place.odb
+write_db $build/3_place_legal.odb.tmp
+file rename -force $build/3_place_legal.odb.tmp $build/3_place_legal.odb
