@@ -1,9 +1,10 @@
 name,figure,value
-trap_engine,bench_cycles,15905
+trap_engine,bench_cycles,15901
 trap_engine,bench_pixels_per_cycle,2
 trap_engine,cell_area_um2,9954.06
 trap_engine,core_area_um2,45079.5
 trap_engine,die_area_um2,46494.2
+trap_engine,die_aspect,1.49113
 trap_engine,excepted_endpoints,0
 trap_engine,exceptions,2
 trap_engine,hold_slack_ns,0.002866
