@@ -24,11 +24,15 @@ Run                            Commit   Stage        WNS (ps)   TNS (ps)  Hold  
 `third-pass`_                  87b575b  GDS          +36.3 (b)  0 (b)     -10.2    0         0 (c) 10,133
 `third-pass`_, ECO reroute     dcc99c5  ECO stopped  n/a        n/a       n/a      n/a       n/a   n/a
 `third-pass`_, ECO swap        50fe39b  GDS          +36.3 (b)  0 (b)     +2.4     0         0 (c) 10,133
+`eco-swaps`_ (copy, tighter)   82b6cd6  ECO          +0.4 (d)   0 (d)     +0.4 (d) n/a       n/a   10,133
+`eco-swaps`_ (copy, make)      cc733b6  GDS          +36.3 (b)  0 (b)     +2.4     0         0 (c) 10,133
+`repeat`_ (release try)        cc733b6  DRT stopped  n/a        n/a       n/a      n/a       n/a   n/a
 ============================== ======== ============ ========== ========= ======== ========= ===== ============
 
 (a) placement with ideal clocks; the clock tree stage stopped.
 (b) parasitics extracted from the routed layout.
 (c) markers of the detailed router.
+(d) with 85 ps setup and 10 ps hold uncertainty in place of 30 and 8 ps.
 
 .. _cts-hold: cts-hold.rst
 .. _first-grt: first-grt.rst
@@ -36,3 +40,5 @@ Run                            Commit   Stage        WNS (ps)   TNS (ps)  Hold  
 .. _second-grt: second-grt.rst
 .. _grid-ir: grid-ir.rst
 .. _third-pass: third-pass.rst
+.. _eco-swaps: eco-swaps.rst
+.. _repeat: repeat.rst

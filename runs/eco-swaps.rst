@@ -99,11 +99,23 @@ shift, mending      79 to 84 s  2.8 GB
 func, check         80 to 81 s  2.8 GB
 =================== =========== ===========
 
+Through make
+------------
+
+A copy of the third pass's build folder was then taken through ``make final
+views`` at commit cc733b6 (4 threads). The stages up to routing had the same
+input hashes and did not rerun. The ECO stage made the same two swaps, and its
+``6_eco.odb`` and the final ``7_final.odb``, DEF and netlist are byte for byte
+those of the signed-off run. The ECO stage took 4 min 6 s over its four
+sessions. The whole sign-off with ``--release`` on that copy passed 28 checks
+and failed only ``record``, which had no recorded value yet for the new
+``die_aspect`` figure (recorded since). The lock check was not applied from that
+checkout's folder. The project's own scripts all passed.
+
 Not checked
 -----------
 
-The stage was not run through ``make``, the final stage or sign-off after
-this change. DRC and LVS were not run on the swapped copies, and the wire
+DRC and LVS were not run on the copy with 17 swaps, and the wire
 comparison counts each net's wire entries rather than comparing every shape.
 Sign-off reads the RVT libraries of the kit for the two swapped buffers, but
 whether it reads them for every other RVT cell that a hold swap can choose
