@@ -98,10 +98,15 @@ run_timing = @mkdir -p $(LOG) && TIMING_STAGE=$(1) TIMING_MODE=$(2) TIMING_SDC=c
   /usr/bin/time -f "timing $(1) $(2) %e s %M kB" -o $(LOG)/timing_$(1)_$(2).time \
   $(OPENROAD) -log $(LOG)/timing_$(1)_$(2).log $(FLOW_DIR)/stages/timing.tcl
 
-$(BUILD_DIR)/reports/grt.%.rpt: $(GRT) constraints/%.sdc $(FLOW_DIR)/stages/timing.tcl
+$(foreach mode,$(TIMING_MODES),$(eval \
+  $(HASH)/timing_grt_$(mode).sha256: $(GRT) constraints/$(mode).sdc $(FLOW_DIR)/stages/timing.tcl))
+$(foreach mode,$(TIMING_MODES),$(eval \
+  $(HASH)/timing_final_$(mode).sha256: $(GDS) constraints/$(mode).sdc $(FLOW_DIR)/stages/timing.tcl $(FLOW_DIR)/$(DESIGN)/eco.tcl))
+
+$(BUILD_DIR)/reports/grt.%.rpt: $(HASH)/timing_grt_%.sha256
 	$(call run_timing,grt,$*)
 
-$(BUILD_DIR)/reports/final.%.rpt: $(GDS) constraints/%.sdc $(FLOW_DIR)/stages/timing.tcl $(FLOW_DIR)/$(DESIGN)/eco.tcl
+$(BUILD_DIR)/reports/final.%.rpt: $(HASH)/timing_final_%.sha256
 	$(call run_timing,final,$*)
 
 FLOORPLAN_CHECK_DB ?= $(PLACE)
