@@ -1,0 +1,197 @@
+Trapping engine integration notes
+=================================
+
+The trapping engine (``trap_engine``) is a hard block with one clock, one
+synchronous reset and no analog or I/O cells. It is handed over as a routed
+layout with its abstract and timing models, and it needs from the parent
+only a clock, a supply grid on M9 and wiring to its three edges. The
+figures in these notes come from the release candidate's run (run record
+*Release candidate: one make signoff*), which built the committed views.
+
+
+Views
+=====
+
+================================  ===========================================
+View                              Where
+================================  ===========================================
+GDS                               ``build/trap_engine/views/trap_engine.gds``
+LEF abstract                      ``views/trap_engine.lef``
+Liberty, SS / TT / FF             ``views/trap_engine_{slow,typical,fast}.lib``
+Pin order                         ``views/trap_engine_pins.csv``
+Bank table                        ``views/trap_engine_banks.csv``
+Netlist                           ``build/trap_engine/views/trap_engine.v``
+SPEF, SS / TT / FF                ``build/trap_engine/views/trap_engine_{slow,typical,fast}.spef``
+SDC (``func``)                    ``build/trap_engine/views/trap_engine.sdc``
+================================  ===========================================
+
+The views in ``views/`` are committed, and each begins with a line that names
+the script that wrote it. The others are rebuilt from the committed files
+(see `Rebuilding the views`_). The Liberty models are timing models of the
+``func`` mode. The scan ports are in them, but shift-mode timing is not.
+
+
+Outline and pins
+================
+
+The die is 263.304 x 176.58 um with its origin at the south-west corner, and
+the core sits 1.62 um inside it on every side. The pin positions are in the
+pin file, one row per pin with its edge, its index from the west or south
+end, layer and centre.
+
+========  =====  =====  ======================================================
+Edge      Pins   Layer  Contents
+========  =====  =====  ======================================================
+south     136    M5     pixel buses and their handshakes, x 89.5 to 173.8 um
+west      75     M4     register port, y 2.1 to 34.1 um
+east      35     M4     ``clk``, ``rst_n``, ``scan_en``, scan chains, y 2.1 to
+                        34.8 um
+north     0
+========  =====  =====  ======================================================
+
+The south edge follows the band engine's order, which is given in *Trapping
+engine interface*, section "Pin placement", and the ``pin_order`` script
+holds the layout to it. The band engine abuts the south edge, so the pixel
+pins are meant to be joined by straight M5 wires without a turn.
+
+
+Layers and supply
+=================
+
+Signals are routed on M2 to M7 inside the block. M8 and M9 carry only the
+supply mesh, with 1.6 um straps every 12.6 um. The abstract obstructs M1 to
+M9 over the whole block, so the parent must route no wire across it. Parent
+wires can pass around the block on every layer.
+
+The supply pins are the block's M9 straps, 21 for ``VDD`` (x = 8.02 +
+12.6k um) and 21 for ``VSS`` (x = 4.82 + 12.6k um), each 1.6 um wide and
+running from y = 1.611 to 174.969 um. The parent connects its grid to them
+from above, with V9 vias from its top-level grid, or by continuing its own M9
+straps onto them in line. The straps carry the banks' current, so every strap
+should be connected, not only a few.
+
+
+Clocking
+========
+
+``clk`` enters on M4 at the south end of the east edge (263.26, 2.12 um). The
+clock tree is built inside the block and is balanced over every register,
+clock gate and bank clock pin. The table below gives the clock arrival at
+the register and bank clock pins, measured on the final layout with its
+extracted parasitics by the ``clock_insertion`` script (``make
+clock-insertion``), and the spread of arrival over the port registers.
+
+.. table:: Clock arrival at the clock pins, ps
+
+   ======  ===================  ===========  ===================  ==============
+   Corner  Registers, min /     Banks, min   Port registers,      Port registers
+           mean / max           / max        min / max            from the mean
+   ======  ===================  ===========  ===================  ==============
+   SS      340.5 / 369.7 /      321.2 /      346.5 / 387.4        -23.2 / +17.7
+           421.7                368.3
+   TT      257.9 / 277.9 /      243.4 /      261.8 / 287.7        -16.1 / +9.8
+           314.4                279.8
+   FF      211.5 / 226.0 /      200.1 /      214.3 / 231.6        -11.8 / +5.6
+           253.6                230.0
+   ======  ===================  ===========  ===================  ==============
+
+The plan allows each port register 30 ps from the mean arrival of all
+registers, and the script fails beyond that. The 260 port registers are the
+pin registers behind every data, handshake, register-port, reset and scan
+port.
+
+The port budgets count from the mean clock arrival of the registers, so the
+parent times the block's ports against its clock at the ``clk`` pin plus that
+mean insertion delay. The Liberty models hold it in their arcs already.
+
+
+Port budgets, drivers and loads
+===============================
+
+The block was closed against the budgets below, in ``func`` at 1.0 GHz. Every
+minimum external delay is 0 ps. Inputs were driven by a
+``BUFx4_ASAP7_75t_L``.
+
+=====================================================  ===========  ======
+Ports                                                  Outside      Load
+=====================================================  ===========  ======
+``in_data``, ``in_valid``, ``in_first``, ``in_last``   400 ps in
+``out_ready``                                          400 ps in
+``out_data``, ``out_valid``                            450 ps out   5 fF
+``in_ready``, ``out_first``, ``out_last``              450 ps out   5 fF
+``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``   550 ps in
+``reg_ack``, ``reg_rdata``                             550 ps out   10 fF
+``rst_n``                                              550 ps in
+``scan_en``, ``scan_in``                               500 ps in
+``scan_out``                                           500 ps out   10 fF
+=====================================================  ===========  ======
+
+The pixel outputs have a light load because the band engine abuts the south
+edge, and the register port the largest outside delays because its master
+sits across the die. In ``shift`` every scan port has 4.0 ns both ways.
+
+The register port has a four-phase handshake. The master raises ``reg_req``
+only while ``reg_ack`` is low, holds ``reg_we``, ``reg_addr`` and
+``reg_wdata`` while ``reg_req`` is high, and must drop ``reg_req`` so that
+it is sampled low no later than 8 edges after the edge at which ``reg_ack``
+rose. The full rules are in *Trapping engine interface*, section "Register
+port".
+
+``rst_n`` is synchronous to ``clk`` and must be low for at least 16
+consecutive cycles with the clock running. ``in_ready``, ``out_valid`` and
+``reg_ack`` are low from the second edge after ``rst_n`` is first sampled
+low, and a transfer can happen in the first cycle after reset.
+
+
+Scan
+====
+
+Every flop is on one of 16 chains (``scan_in[i]`` to ``scan_out[i]``) of
+918 flops each, stitched in placement order. The banks are not on the chains.
+``scan_en`` must be held at 0 in functional operation and at 1 while
+shifting, and shift runs at up to 100 MHz. The clock gates are open while
+``scan_en`` is high.
+
+
+Power and IR drop
+=================
+
+On the sustained workload the block draws 120.0 mW at TT, of which the 20
+banks take 97.1 mW. The static IR drop inside the block is 1.30% of VDD
+(9.1 mV) and 1.44% of VSS (10.1 mV), measured from the M9 pins with each bank
+taken as 2 mW at full rate on top of its Liberty power. The specification
+allows 3% per rail across all levels, so the parent's grid may take at most
+1.70% (VDD) and 1.56% (VSS) down to the block's pins.
+
+
+Estimates
+=========
+
+The banks have a typical-only timing view, which is used at every corner with
+a 10% derate on its arcs. Every figure that runs through a bank is therefore
+an estimate: the bank table, the read-path slacks and the bank clock pins'
+hold margins. The bank power for IR drop is the specification's 2 mW at full
+rate per bank, added to the Liberty figure, and is an estimate too.
+
+
+Rebuilding the views
+====================
+
+``make views`` builds every view from the final layout, and ``make signoff``
+builds the whole block from a clean checkout and signs it off. A target
+reruns only what depends on inputs whose content changed.
+
+=====================  ========================================  ============
+Target                 What it does                              Time
+=====================  ========================================  ============
+``make final``         synthesis to the final GDS                about 2 h 10 min
+``make views``         LEF, Liberty and SPEF per corner,         about 5 min
+                       netlist, SDC, pin file and bank table
+``make signoff``       the above, the whole sign-off run and     about 2 h 40 min
+                       the project's own scripts
+=====================  ========================================  ============
+
+The times are those of the release candidate's run at 8 threads, in which
+detailed routing alone took 107 minutes and 32 GB. After a change that leaves
+the layout alone, such as a new sign-off limit, ``make signoff`` reruns only
+the sign-off and the scripts.
