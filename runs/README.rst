@@ -27,12 +27,15 @@ Run                            Commit   Stage        WNS (ps)   TNS (ps)  Hold  
 `eco-swaps`_ (copy, tighter)   82b6cd6  ECO          +0.4 (d)   0 (d)     +0.4 (d) n/a       n/a   10,133
 `eco-swaps`_ (copy, make)      cc733b6  GDS          +36.3 (b)  0 (b)     +2.4     0         0 (c) 10,133
 `repeat`_ (release try)        cc733b6  DRT stopped  n/a        n/a       n/a      n/a       n/a   n/a
+`release-candidate`_           eee98af  sign-off     +35.3 (b)  0 (b)     +1.8     0         0 (c) 9,954 (e)
+`release-candidate`_, views    ba98ddd  sign-off     +35.3 (b)  0 (b)     +1.8     0         0 (c) 9,954 (e)
 ============================== ======== ============ ========== ========= ======== ========= ===== ============
 
 (a) placement with ideal clocks; the clock tree stage stopped.
 (b) parasitics extracted from the routed layout.
 (c) markers of the detailed router.
 (d) with 85 ps setup and 10 ps hold uncertainty in place of 30 and 8 ps.
+(e) as the sign-off measures it, without taps.
 
 .. _cts-hold: cts-hold.rst
 .. _first-grt: first-grt.rst
@@ -42,3 +45,4 @@ Run                            Commit   Stage        WNS (ps)   TNS (ps)  Hold  
 .. _third-pass: third-pass.rst
 .. _eco-swaps: eco-swaps.rst
 .. _repeat: repeat.rst
+.. _release-candidate: release-candidate.rst

@@ -84,9 +84,32 @@ scan-shift   PASS   16 chains of 918 flops
 xprop        PASS   no control output unknown from edge m+2 on, both netlists
 ============ ====== ===========================================================
 
+Clock insertion
+===============
+
+The clock insertion script was added later and taken through the whole
+target again, on the third pass's database and views (``build/trap_engine``,
+flow of commit 50fe39b) at commit ba98ddd. Its bad input scales every
+resistance of the leaf clock net that drives ``reg_ack_reg`` (25 resistors)
+by 1,000 in the SPEF. All eight scripts failed with their own lines, and the
+target passed after 429 s::
+
+    bank-table: FAIL bank_table: bank M1: read slack -3631.5 ps (u_line_buffer.g_plane[1].g_slot[1].u_bank.u_sram/rd_out[5] to captured_words[325]_reg/D)
+    pin-order: FAIL pin_order: south: in_ready at 169.404 is not after in_valid at 170.028
+    vt-share: FAIL vt_share: SLVT is 40.00% of the cells, above the specification's 32%
+    area-shape: FAIL area_shape: die aspect 1.216 is outside 1.4 to 1.6
+    m6-budget: FAIL m6_budget: bank M1: 1 M6 supply stripes in its read band
+    scan-shift: FAIL scan_shift: chain 0 breaks after 163 flops: 0 scan inputs and 0 ports follow
+    xprop: FAIL xprop: final netlist: a control output was unknown after reset
+    clock-insertion: FAIL clock_insertion: SS: port register u_reg_port.write_data[30]_reg is +354.4 ps from the mean clock arrival, beyond the specification's 30 ps (7 registers over)
+    PASS own-checks-bad: every own script failed on its bad input
+
+The same script passes on the unchanged inputs, with the port registers
+within 23.8 ps of the mean at SS.
+
 Not checked
 ===========
 
-The bad inputs were made only from the first routed pass. No routed database
-of the second pass existed when this was run. The signoff command was not run
+The first seven bad inputs were first made from the first routed pass, and
+all eight again from the third pass. The signoff command was not run
 on any bad input.

@@ -51,6 +51,24 @@ SIGNOFF FAIL, with 28 checks passed, two failed, and four that do not apply
 * ``record`` failed only because ``runs/signoff.csv`` had no value yet for
   the new ``die_aspect`` figure. It was recorded in commit 0687d30.
 
+Sign-off with the new views
+---------------------------
+
+A clean clone of commit ba98ddd (this run's views and the recorded
+``die_aspect``) was laid over a copy of this run's build folder, and the same
+``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` took 1,301 s. No stage and
+no view was rebuilt, only the two final timing reports, whose make rules
+still went by file dates. The verdict::
+
+    PASS  rebuilt      6 of 6 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS trap_engine: 30 passed; not applicable: frozen, antenna, levels, faults
+    PASS own-checks: bank-table pin-order vt-share area-shape m6-budget scan-shift xprop clock-insertion
+
+The timing report rules were then changed to depend on content hashes
+(commit 6438a95). In the same folder, after every committed file was
+touched, ``make final views`` ran nothing and took 2 s.
+
 Figures against the third pass
 ------------------------------
 
@@ -79,6 +97,5 @@ Not run or not checked
 ----------------------
 
 The detailed router was not run twice on one input, so its repeatability
-rests on this run and the next. The final timing reports of both modes were
-remade in a later sign-off over a copy of this build folder, because their
-make rules still went by file dates (fixed since).
+rests on this run and the next. This is not yet the release run, which must
+build the same layout from one commit into an empty folder.
