@@ -693,8 +693,10 @@ RTL freeze is declared on the RTL of commit 0b43d10, which is unchanged
 since. The runs after it called for no RTL change: the misses of the first
 full pass were in the power grid and the outline, and the third pass met
 setup and hold in both modes at every corner, the last two hold paths by an
-ECO that swaps two scan input buffers to RVT. From here on an RTL change needs a
-reason from a report, a review or a failing test.
+ECO that swaps two scan input buffers to RVT. The release candidate, whose
+placement repeats from run to run, met them again with the same two swaps.
+From here on an RTL change needs a reason from a report, a review or a
+failing test.
 
 The outline is fixed with the freeze. The core is 260.06 x 173.34 um
 (45,080 um², 3:2, long side south) in a die of 263.30 x 176.58 um. On the
@@ -705,3 +707,6 @@ on each side and is filled to 53.6%. The region coordinates above were
 worked out for the first pass's 252 x 168 um core. The floorplan script
 derives the same regions from the fixed core, so on the layout they are about
 3% larger.
+
+The die area (46,494 um²) and aspect (1.491) are held by two goals of the
+sign-off limits, 45,400 to 46,500 um² and 1.45 to 1.55.
