@@ -32,6 +32,7 @@ scratch run a (one session)        16,105
 scratch run b (one session)        16,107
 own session, twice                 16,106, 16,106          equal
 candidate run, eee98af             16,106                  equal
+CI run, 304e32c                    16,106                  equal
 =================================  ======================  ===============
 
 From the candidate run's placed database the clock tree stage was run again
