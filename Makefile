@@ -29,7 +29,7 @@ GRT_TIMING := $(TIMING_MODES:%=$(BUILD_DIR)/reports/grt.%.rpt)
 FINAL_TIMING := $(TIMING_MODES:%=$(BUILD_DIR)/reports/final.%.rpt)
 
 .PHONY: all synth floorplan place cts grt route eco final ci-flow check-floorplan clean FORCE
-.PHONY: test model-test cases-check bench early signoff
+.PHONY: test model-test cases-check bench bench-bad early signoff
 all: final
 synth: $(SYNTH)
 floorplan: $(FLOORPLAN)
@@ -134,6 +134,10 @@ cases-check:
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/bench -j 4
+
+# the bench on deliberately bad designs and stimuli (tests/cases/checks/bench); passes when each fails
+bench-bad:
+	tests/bench_bad.sh 4
 
 # constraints and taps of the placed design, every mode and corner
 early: $(PLACE)

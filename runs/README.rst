@@ -46,3 +46,8 @@ Run                            Commit   Stage        WNS (ps)   TNS (ps)  Hold  
 .. _eco-swaps: eco-swaps.rst
 .. _repeat: repeat.rst
 .. _release-candidate: release-candidate.rst
+
+Records of check runs that are not flow runs: `own-checks-bad-inputs
+<own-checks-bad-inputs.rst>`_ (each own script on a bad input),
+`bench-bad <bench-bad.rst>`_ (the bench's reset checks on a bad design and a
+bad stimulus) and `bank-table.txt <bank-table.txt>`_ (the bank table report).

@@ -114,8 +114,6 @@ Weaknesses seen and listed:
   the kit's RVT FF and SS libraries disagree on their arcs.
 * The detailed router has not yet been run twice on one input, so the
   release run is also the test that it repeats.
-* The bench's new reset checks (first-cycle `in_ready`, the count of beats
-  taken right after reset) have not been seen failing on a bad design.
 
 ## Running it
 
@@ -135,6 +133,7 @@ coverage and mutants). Other targets:
 | `make signoff` | the flow to GDS, the hand-off views, the whole sign-off, and the project's own scripts; `SIGNOFF_FLAGS=--release` for a release |
 | `make own-checks` | bank table, pin order, Vt share, area and shape, M6 budget, scan shift, four-state run, clock insertion |
 | `make own-checks-bad` | each own script on a deliberately bad input made from the same inputs; passes when every one fails |
+| `make bench-bad` | the bench on a deliberately bad design and a bad stimulus (`tests/cases/checks/bench`); passes when each run fails with its expected line ([record](runs/bench-bad.rst)) |
 | `make views` | hand-off views into `build/trap_engine/views/`: GDS, LEF, Liberty per corner, SPEF, netlist, SDC, pin order and bank table |
 
 A stage, and each group of views, reruns only when the content of its inputs changes. `build/` can be
