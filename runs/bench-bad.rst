@@ -36,7 +36,9 @@ Patch                 What it breaks              What the bench printed
 ====================  ==========================  ==============================================
 
 Verdict: ``PASS bench-bad: the bench failed on every bad design and
-stimulus``, 3 minutes in all.
+stimulus``, 3 minutes in all. Run again from commit 9a73856, where the
+patches have their committed place, it gave the same two lines and the same
+verdict in 34 s.
 
 The script itself was run once on a folder holding only a harmless patch (a
 comment line added to ``rtl/ingest.sv``, expecting ``BENCH FAIL``). The bench
