@@ -5,8 +5,9 @@ The trapping engine (``trap_engine``) is a hard block with one clock, one
 synchronous reset and no analog or I/O cells. It is handed over as a routed
 layout with its abstract and timing models, and it needs from the parent
 only a clock, a supply grid on M9 and wiring to its three edges. The
-figures in these notes come from the release candidate's run (run record
-*Release candidate: one make signoff*), which built the committed views.
+figures in these notes come from the release 1.0 run of commit 5d5ee8e (run
+record *Release 1.0: the run*), which built views equal to the committed
+ones.
 
 
 Views
@@ -130,6 +131,16 @@ The pixel outputs have a light load because the band engine abuts the south
 edge, and the register port the largest outside delays because its master
 sits across the die. In ``shift`` every scan port has 4.0 ns both ways.
 
+Hold margins are small. Sign-off's worst hold slack is +1.8 ps at SS and FF,
+on ``scan_in[2]`` to the first flop of chain 2, with the 0 ps minimum
+outside delay above and 8 ps of uncertainty counted. A parent that brings
+``scan_in`` in faster than that takes it below zero. Inside the block, the
+flow's final report at FF lists the next hold paths at +3.5 ps (a register to
+a bank's write-data pin, on the bank's estimated view) and +5.7 ps (register
+to register). The views are meant to be timed as a block; a parent that times
+the block flat, with its own parasitics and corners, may read these few
+picoseconds differently and should check them there.
+
 The register port has a four-phase handshake. The master raises ``reg_req``
 only while ``reg_ack`` is low, holds ``reg_we``, ``reg_addr`` and
 ``reg_wdata`` while ``reg_req`` is high, and must drop ``reg_req`` so that
@@ -191,7 +202,7 @@ Target                 What it does                              Time
                        the project's own scripts
 =====================  ========================================  ============
 
-The times are those of the release candidate's run at 8 threads, in which
-detailed routing alone took 107 minutes and 32 GB. After a change that leaves
+The times are those of the release 1.0 run at 8 threads, in which detailed
+routing alone took 107 minutes and 32 GB, and the whole run 2 h 38 min. After a change that leaves
 the layout alone, such as a new sign-off limit, ``make signoff`` reruns only
 the sign-off and the scripts.

@@ -694,7 +694,9 @@ since. The runs after it called for no RTL change: the misses of the first
 full pass were in the power grid and the outline, and the third pass met
 setup and hold in both modes at every corner, the last two hold paths by an
 ECO that swaps two scan input buffers to RVT. The release candidate, whose
-placement repeats from run to run, met them again with the same two swaps.
+placement repeats from run to run, met them again with the same two swaps,
+and release 1.0 (commit 5d5ee8e) rebuilt the same layout from an empty build
+folder and was signed off on it.
 From here on an RTL change needs a reason from a report, a review or a
 failing test.
 

@@ -29,6 +29,7 @@ Run                            Commit   Stage        WNS (ps)   TNS (ps)  Hold  
 `repeat`_ (release try)        cc733b6  DRT stopped  n/a        n/a       n/a      n/a       n/a   n/a
 `release-candidate`_           eee98af  sign-off     +35.3 (b)  0 (b)     +1.8     0         0 (c) 9,954 (e)
 `release-candidate`_, views    ba98ddd  sign-off     +35.3 (b)  0 (b)     +1.8     0         0 (c) 9,954 (e)
+`release-1.0`_                 5d5ee8e  sign-off     +35.3 (b)  0 (b)     +1.8     0         0 (c) 9,954 (e)
 ============================== ======== ============ ========== ========= ======== ========= ===== ============
 
 (a) placement with ideal clocks; the clock tree stage stopped.
@@ -46,6 +47,7 @@ Run                            Commit   Stage        WNS (ps)   TNS (ps)  Hold  
 .. _eco-swaps: eco-swaps.rst
 .. _repeat: repeat.rst
 .. _release-candidate: release-candidate.rst
+.. _release-1.0: release-1.0.rst
 
 Records of check runs that are not flow runs: `own-checks-bad-inputs
 <own-checks-bad-inputs.rst>`_ (each own script on a bad input),

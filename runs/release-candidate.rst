@@ -97,5 +97,6 @@ Not run or not checked
 ----------------------
 
 The detailed router was not run twice on one input, so its repeatability
-rests on this run and the next. This is not yet the release run, which must
+rests on this run and the next. (The release 1.0 run then repeated it, byte for
+byte: run record *Release 1.0: the run*.) This is not yet the release run, which must
 build the same layout from one commit into an empty folder.

@@ -33,13 +33,16 @@ scratch run b (one session)        16,107
 own session, twice                 16,106, 16,106          equal
 candidate run, eee98af             16,106                  equal
 CI run, 304e32c                    16,106                  equal
+release 1.0 run, 5d5ee8e           16,106                  equal
 =================================  ======================  ===============
 
 From the candidate run's placed database the clock tree stage was run again
 in a separate folder, and from its clock tree database the global route
 stage. Both wrote databases byte for byte equal to the candidate run's. The
 detailed router was not run twice on the same input, because one route takes
-32 GB of the machine's 47 GB.
+32 GB of the machine's 47 GB. The release 1.0 run then repeated every stage,
+detailed routing included, from an empty build folder: every database equals
+the candidate run's (run record *Release 1.0: the run*).
 
 The third pass's layout can't be rebuilt exactly, because its placement came
 from a single session. Its views and figures therefore stand for that layout
