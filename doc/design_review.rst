@@ -147,10 +147,11 @@ Release 1.1 ECO
 The functional ECO of release 1.1 (a stored radius of 0 turns trapping off,
 ``ID`` version 0x02, spare cells) changes the architecture, so its plan was
 read in the same way against the requirements and the routed 1.0 layout.
-Rows E1 to E5 come from that reading, and row E6 from working the new
-register write through the sampling edge. E3 is open because sign-off's
-routing and DRC checks find 27 corner-to-corner markers between the ECO's
-wires and held 1.0 wires, and E5 because the release run of both
+Rows E1 to E5 come from that reading, row E6 from working the new
+register write through the sampling edge, and row E7 from the first 1.1
+sign-off run. E3 and E7 are open because sign-off's routing and DRC checks
+found 27 corner-to-corner markers between the ECO's wires and held 1.0
+wires on the first 1.1 layout, and E5 because the release run of both
 configurations has not been made. The "covered by" column names the
 bench run of the patched testbench, the ECO stage's report or the check of
 the 1.1 sign-off configuration (``signoff/trap_engine_eco.toml``).
@@ -178,10 +179,10 @@ E2   serious  The stored radius needs a new register. The  Each new flop is a sc
 E3   serious  The route stage fills every gap before       Remove the fill, place the new and spare   frozen (placement)   open
               detailed routing. With every start cell      cells with every start cell locked, fill   and drc on the 1.1
               locked there is no free site, and fill       again, then route the touched nets. The    layout
-              placed after the ECO route puts decap M1     removed fill is listed under the frozen
-              against routed wires. Removed fill counts as table's exceptions with its reason.
-              a removed start cell under the frozen
-              placement rule.
+              placed after the ECO route puts decap M1     frozen check leaves fill out and fails an
+              against routed wires. Removed fill counts as exception that matches no change, so the
+              a removed start cell under the frozen        removed fill is counted in the stage's
+              placement rule.                              report instead.
 E4   serious  The 1.0 hold margin is +1.8 ps. The timing   Parasitics are extracted from the patched  slack (hold) at SS,  pass
               ECO stage only swaps cells of one footprint  and routed database, and the ECO may put   TT and FF in both
               and read the 1.0 route's parasitics, so a    a delay cell on a new or touched net,      modes on the 1.1
@@ -199,4 +200,11 @@ E6   minor    A radius write acknowledged at the edge      The interface rule fo
               acknowledged one edge later must not. A      cases and fails a timed ``RADIUS`` write   one edge later)
               write retried while ``in_ready`` is low is   that was retried.
               stored early and tests neither.
+E7   serious  The touched nets are routed against held 1.0 The stage checks the touched nets' metal   routing and drc on   open
+              wires, which the router takes as special     with the router's checker once every net   the 1.1 layout
+              wires. It never checks the corner rule (20   is a plain net again, and patches each
+              nm) against them, and sign-off found 27      corner marker: the rerouted wire's end
+              corner markers on the first 1.1 layout.      runs 2 nm alongside the other wire's end,
+              Routing the markers' nets again only moves   and a patch that shorts or leaves another
+              them (24, 5, 3, 3 in four rounds).           marker near it is redrawn or taken out.
 ==== ======== ============================================ ========================================== ==================== ======

@@ -41,7 +41,8 @@ $(ECO_DIR)/1_synth.v: $(ECO_DIR)/design.json
 
 # functional patch, spare cells and routing
 # The start's netlist is named by its absolute path, so that make never applies 1.0's synthesis
-# rule to it. Each step saves its database, and a failed detailed route restarts from 5_eco_grt.odb.
+# rule to it. Each step saves its database: a failed detailed route restarts from 5_eco_grt.odb, and
+# the corner check and patches (6_route.odb) from the routed 6_1_route.odb.
 ECO_START_NETLIST := $(abspath $(dir $(ECO_START))1_synth.v)
 ECO_STAGE := $(FLOW_DIR)/stages/functional_eco.tcl $(FLOW_DIR)/$(DESIGN)/functional_eco.tcl \
   $(FLOW_DIR)/$(DESIGN)/eco.tcl $(FLOW_DIR)/lib/eco_cones.py $(FLOW_DIR)/lib/eco_held_nets.py $(LIBRARY) $(SETUP)
@@ -54,6 +55,7 @@ $(ECO_HASH)/functional_eco_patch.sha256: $(ECO_STAGE) $(ECO_START) $(ECO_START_N
 $(ECO_HASH)/functional_eco_hold.sha256: $(ECO_STAGE) constraints/func.sdc constraints/shift.sdc $(ECO_DIR)/5_eco_place.odb
 $(ECO_HASH)/functional_eco_grt.sha256: $(ECO_STAGE) $(ECO_DIR)/5_eco_place.odb $(ECO_DIR)/functional_eco_delay_shift.tcl
 $(ECO_HASH)/functional_eco_route.sha256: $(ECO_STAGE) $(ECO_DIR)/5_eco_grt.odb
+$(ECO_HASH)/functional_eco_corners.sha256: $(ECO_STAGE) $(ECO_DIR)/6_1_route.odb
 
 $(ECO_DIR)/5_eco_place.odb: $(ECO_HASH)/functional_eco_patch.sha256
 	$(call run_functional_eco,patch,patch)
@@ -66,8 +68,11 @@ $(ECO_DIR)/functional_eco_delay_shift.tcl: $(ECO_HASH)/functional_eco_hold.sha25
 $(ECO_DIR)/5_eco_grt.odb: $(ECO_HASH)/functional_eco_grt.sha256
 	$(call run_functional_eco,grt,grt,FUNCTIONAL_ECO_DELAYS=$(ECO_DIR)/functional_eco_delay_shift.tcl)
 
-$(ECO_DIR)/6_route.odb: $(ECO_HASH)/functional_eco_route.sha256
+$(ECO_DIR)/6_1_route.odb: $(ECO_HASH)/functional_eco_route.sha256
 	$(call run_functional_eco,route,route)
+
+$(ECO_DIR)/6_route.odb: $(ECO_HASH)/functional_eco_corners.sha256
+	$(call run_functional_eco,corners,corners)
 
 endif
 
@@ -75,7 +80,7 @@ endif
 # ECO extracts parasitics from the patched and routed database, then mends each mode by swaps.
 ifneq ($(BUILD_DIR),$(ECO_DIR))
 
-ECO_RUN := BUILD_DIR=$(ECO_DIR) $(OPENROAD)
+ECO_RUN := env BUILD_DIR=$(ECO_DIR) $(OPENROAD)
 ECO_TIME = /usr/bin/time -f "$(1) %e s %M kB" -o $(ECO_LOG)/$(2).time
 
 $(ECO_HASH)/timing_eco.sha256: $(FLOW_DIR)/stages/eco.tcl $(FLOW_DIR)/$(DESIGN)/eco.tcl $(LIBRARY) $(SETUP) \

@@ -31,7 +31,7 @@ def sections(lines):
     """Start and end line of each DEF section that the edits need."""
     found = {}
     for number, line in enumerate(lines):
-        for name in ("UNITS", "NONDEFAULTRULES", "SPECIALNETS", "NETS"):
+        for name in ("UNITS", "NONDEFAULTRULES", "BLOCKAGES", "SPECIALNETS", "NETS"):
             if line.startswith(f"{name} ") and name not in found:
                 found[name] = [number, None]
             if line.startswith(f"END {name}") and name in found:
@@ -172,12 +172,72 @@ def hold(arguments):
     routed_nets = set(Path(arguments.nets).read_text().split())
     released = set(Path(arguments.release).read_text().split()) if arguments.release else set()
 
-    kept, held, names = [], [], set()
+    # guides of the nets to route, binned, when held nets far from them are left out or released
+    guide_bins, bin_size = {}, 5000
+    reach = max(value for value in (arguments.near, arguments.release_near, -1) if value is not None)
+    if reach >= 0:
+        name = None
+        for line in Path(arguments.guides).read_text().splitlines():
+            fields = line.split()
+            if name is None:
+                name = line.strip()
+            elif fields == [")"]:
+                name = None
+            elif len(fields) == 5:
+                if name not in routed_nets and name not in released:
+                    continue
+                box = tuple(int(value) for value in fields[:4])
+                for bin_x in range((box[0] - reach) // bin_size, (box[2] + reach) // bin_size + 1):
+                    for bin_y in range((box[1] - reach) // bin_size, (box[3] + reach) // bin_size + 1):
+                        guide_bins.setdefault((bin_x, bin_y), []).append(box)
+            elif fields != ["("]:
+                fail(f"unparsed guide line: {line}")
+
+    def near_guides(wiring, distance):
+        for part in wiring:
+            for path in paths(part[1:]):
+                points = [element[1:3] for element in path["elements"] if element[0] == "point"]
+                for start, end in zip(points, points[1:] or points):
+                    box = (min(start[0], end[0]) - distance, min(start[1], end[1]) - distance,
+                           max(start[0], end[0]) + distance, max(start[1], end[1]) + distance)
+                    for bin_x in range(box[0] // bin_size, box[2] // bin_size + 1):
+                        for bin_y in range(box[1] // bin_size, box[3] // bin_size + 1):
+                            for guide in guide_bins.get((bin_x, bin_y), ()):
+                                if box[0] <= guide[2] and box[2] >= guide[0] and box[1] <= guide[3] and box[3] >= guide[1]:
+                                    return True
+        return False
+
+    # Held nets with wires within the distance of the guides are released to the router, since it
+    # checks the corner rule only between its own nets.
+    near_released = set()
+    if arguments.release_near is not None:
+        for statement in statements(lines, *found["NETS"]):
+            name = net_name(statement)
+            if name in routed_nets or name in released:
+                continue
+            wiring = [part for part in parts(statement)[1:] if part and part[0] in ("ROUTED", "FIXED", "COVER")]
+            if wiring and near_guides(wiring, arguments.release_near):
+                near_released.add(name)
+        released = released | near_released
+
+    kept, held, names, stripped, dropped = [], [], set(), 0, 0
     for statement in statements(lines, *found["NETS"]):
         name = net_name(statement)
         names.add(name)
         net_parts = parts(statement)
         wiring = [part for part in net_parts[1:] if part and part[0] in ("ROUTED", "FIXED", "COVER")]
+        if arguments.near is not None and wiring and name not in routed_nets and name not in released \
+                and not near_guides(wiring, arguments.near):
+            # far from every guide of the nets to route, so the router would never meet it
+            dropped += 1
+            continue
+        if name in routed_nets and arguments.strip and wiring:
+            # a net to route again loses its wiring, so that the router routes it from its guides
+            rest = [part for part in net_parts[1:] if not (part and part[0] in ("ROUTED", "FIXED", "COVER"))]
+            text = f"    - {name} {' '.join(net_parts[0])}" + "".join(f" + {' '.join(part)}" for part in rest)
+            kept.append([text + " ;"])
+            stripped += 1
+            continue
         if name in routed_nets or name in released or not wiring:
             kept.append(statement)
             continue
@@ -205,9 +265,29 @@ def hold(arguments):
     if missing:
         fail(f"nets to route are missing from the DEF: {' '.join(sorted(missing)[:5])}")
 
+    # routing blockages that stand in for rules the router does not check against held wires
+    blockages = []
+    if arguments.blockages:
+        for line in Path(arguments.blockages).read_text().splitlines():
+            fields = line.split()
+            if not fields:
+                continue
+            if len(fields) != 5 or not all(re.fullmatch(r"-?\d+", value) for value in fields[1:]):
+                fail(f"unparsed blockage: {line}")
+            blockages.append(f"    - LAYER {fields[0]} RECT ( {fields[1]} {fields[2]} ) ( {fields[3]} {fields[4]} ) ;")
+    head = lines[:found["SPECIALNETS"][0]]
+    if blockages:
+        section = found.get("BLOCKAGES")
+        if section and section[1] is not None:
+            count = int(re.match(r"^BLOCKAGES\s+(\d+)", lines[section[0]]).group(1))
+            head = (lines[:section[0]] + [f"BLOCKAGES {count + len(blockages)} ;"] + lines[section[0] + 1:section[1]]
+                    + blockages + lines[section[1]:found["SPECIALNETS"][0]])
+        else:
+            head = head + [f"BLOCKAGES {len(blockages)} ;"] + blockages + ["END BLOCKAGES"]
+
     start, end = found["SPECIALNETS"]
     count = int(re.match(r"^SPECIALNETS\s+(\d+)", lines[start]).group(1))
-    out = lines[:start] + [f"SPECIALNETS {count + len(held)} ;"] + lines[start + 1:end] + held + [lines[end]]
+    out = head + [f"SPECIALNETS {count + len(held)} ;"] + lines[start + 1:end] + held + [lines[end]]
     net_start, net_end = found["NETS"]
     out += lines[end + 1:net_start] + [f"NETS {len(kept)} ;"]
     for statement in kept:
@@ -227,7 +307,9 @@ def hold(arguments):
             name = None
     Path(arguments.guides_out).write_text("\n".join(guides) + "\n")
     print(f"eco_held_nets: {len(held)} nets held as special wires, {len(kept)} left as nets, "
-          f"{len(routed_nets)} of them to route and {len(released)} released to the router")
+          f"{len(routed_nets)} of them to route ({stripped} without their wiring), "
+          f"{len(released)} released to the router ({len(near_released)} near the guides), {len(blockages)} routing blockages"
+          + (f", {dropped} routed nets farther than {arguments.near} from their guides left out" if arguments.near is not None else ""))
 
 
 def wiring_paths(statement):
@@ -297,6 +379,10 @@ def main():
     command.add_argument("--out", required=True)
     command.add_argument("--guides-out", required=True)
     command.add_argument("--release", help="names of routed nets that the router may change, one a line")
+    command.add_argument("--strip", action="store_true", help="the nets to route lose their wiring")
+    command.add_argument("--release-near", type=int, help="release held nets with a wire within this of the guides, in DEF units")
+    command.add_argument("--near", type=int, help="leave out routed nets with no wire within this of the guides, in DEF units")
+    command.add_argument("--blockages", help="routing blockages, one a line: LAYER XL YL XH YH in DEF units")
     command = commands.add_parser("routes", help="the routed nets' wiring as a Tcl list for the wire encoder")
     command.add_argument("--def", dest="def_in", required=True)
     command.add_argument("--nets", required=True)

@@ -835,68 +835,60 @@ if {$step eq "route_held"} {
   exit
 }
 
-# the touched nets' wiring into the patched database, as the DEF reader would write it
-if {$step eq "route"} {
-  read_db $build/5_eco_grt.odb
-  set db [ord::get_db]
-  set block [ord::get_db_block]
-  set tech [$db getTech]
-  set unrouted {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} continue
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-    lappend unrouted [$net getName]
-  }
-  note "[llength $unrouted] nets to route"
-  write_tcl $build/functional_eco_route_nets.txt [join $unrouted \n]\n
-  write_def $build/functional_eco_route_in.def
-  write_guides $build/functional_eco_route_in.guide
+# A scratch session of the detailed router on functional_eco_held.def (FUNCTIONAL_ECO_STEP=route_held),
+# with its violations in reports/functional_eco_drc.rpt.
+proc route_held_session {tag} {
+  global build thread_count
+  file delete -force $build/reports/functional_eco_drc.rpt $build/functional_eco_held_routed.def
+  set ::env(FUNCTIONAL_ECO_STEP) route_held
+  exec openroad -no_init -no_splash -threads $thread_count -exit \
+    -log $build/logs/functional_eco_route_held_$tag.log $::env(FLOW_DIR)/stages/functional_eco.tcl >@ stdout 2>@ stderr
+  set channel [open $build/reports/functional_eco_drc.rpt]
+  set text [read $channel]
+  close $channel
+  return $text
+}
 
-  set released {}
-  set begin [clock seconds]
-  for {set round 1} {$round <= $eco_route_rounds} {incr round} {
-    write_tcl $build/functional_eco_released_nets.txt [join $released \n]\n
-    exec python3 $::env(FLOW_DIR)/lib/eco_held_nets.py hold --def $build/functional_eco_route_in.def \
-      --lef $tech_lef --nets $build/functional_eco_route_nets.txt --release $build/functional_eco_released_nets.txt \
-      --guides $build/functional_eco_route_in.guide --out $build/functional_eco_held.def \
-      --guides-out $build/functional_eco_held.guide >@ stdout 2>@ stderr
-    file delete -force $build/reports/functional_eco_drc.rpt
-    set ::env(FUNCTIONAL_ECO_STEP) route_held
-    exec openroad -no_init -no_splash -threads $thread_count -exit \
-      -log $build/logs/functional_eco_route_held_$round.log $::env(FLOW_DIR)/stages/functional_eco.tcl >@ stdout 2>@ stderr
-
-    # violations, and the held nets in them
-    set channel [open $build/reports/functional_eco_drc.rpt]
-    set text [read $channel]
-    close $channel
-    set violations [llength [regexp -all -inline -line {^\s*violation type} $text]]
-    set more {}
-    foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
-      set net [$block findNet $name]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-      if {$name in $unrouted || $name in $released || $name in $more} continue
-      lappend more $name
+# The routers' marker reports: each marker as {type layer {xl yl xh yh} {net ...}}, in DEF units.
+proc read_markers {text} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set markers {}
+  set type ""
+  set nets {}
+  foreach line [split $text \n] {
+    if {[regexp {^\s*violation type:\s*(.*\S)\s*$} $line -> name]} {
+      set type $name
+      set nets {}
+    } elseif {[regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
+      set nets [lmap source [regexp -all -inline {net:\S+} $sources] { string range $source 4 end }]
+    } elseif {[regexp {^\s*bbox = \(\s*(\S+),\s*(\S+)\)\s*-\s*\(\s*(\S+),\s*(\S+)\)\s*on Layer\s+(\S+)} $line -> xl yl xh yh layer]} {
+      if {$type eq ""} { error "marker report: a box without a violation type: $line" }
+      set box [lmap value [list $xl $yl $xh $yh] { expr {round($value * $dbu)} }]
+      lappend markers [list $type $layer $box $nets]
+      set type ""
+    } elseif {[string trim $line] ne "" && ![regexp {^\s*(srcs|aggressors|victims|comment):} $line]} {
+      error "marker report: unparsed line: $line"
     }
-    note "routing round $round: [expr {[clock seconds] - $begin}] s, $violations violations, [llength $more] held nets in them"
-    if {!$violations || ![llength $more]} break
-    set released [concat $released $more]
   }
-  file copy -force $build/reports/functional_eco_drc.rpt $build/reports/functional_eco_route_drc.rpt
-  note "[llength $released] held nets released: [lsort $released]"
-  exec python3 $::env(FLOW_DIR)/lib/eco_held_nets.py routes --def $build/functional_eco_held_routed.def \
-    --nets $build/functional_eco_route_nets.txt --release $build/functional_eco_released_nets.txt \
-    --original $build/functional_eco_route_in.def --out $build/functional_eco_routes.tcl >@ stdout 2>@ stderr
+  return $markers
+}
 
-  source $build/functional_eco_routes.tcl
-  set rerouted {}
+# The wiring that routes wrote into functional_eco_routes.tcl, put into the patched database with
+# the wire encoder, as the DEF reader would write it. Nets in $replace may have wiring already.
+proc splice_routes {replace {file ""}} {
+  global build
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  source [expr {$file eq "" ? "$build/functional_eco_routes.tcl" : $file}]
+  set spliced {}
   foreach {name paths} $eco_routes {
     set net [$block findNet $name]
     if {$net eq "NULL"} { error "no net $name" }
     if {[$net getWire] ne "NULL"} {
-      if {$name ni $released} { error "net $name is routed already" }
+      if {$name ni $replace} { error "net $name is routed already" }
       odb::dbWire_destroy [$net getWire]
     }
-    lappend rerouted $name
+    lappend spliced $name
     set rule [$net getNonDefaultRule]
     set wire [odb::dbWire_create $net]
     set encoder [odb::dbWireEncoder]
@@ -929,10 +921,309 @@ if {$step eq "route"} {
     }
     $encoder end
   }
+  return $spliced
+}
+
+# the touched nets routed against the held wires (6_1_route.odb)
+if {$step eq "route"} {
+  read_db $build/5_eco_grt.odb
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set unrouted {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    lappend unrouted [$net getName]
+  }
+  note "[llength $unrouted] nets to route"
+  write_tcl $build/functional_eco_route_nets.txt [join $unrouted \n]\n
+  write_def $build/functional_eco_route_in.def
+  write_guides $build/functional_eco_route_in.guide
+
+  set released {}
+  set begin [clock seconds]
+  for {set round 1} {$round <= $eco_route_rounds} {incr round} {
+    write_tcl $build/functional_eco_released_nets.txt [join $released \n]\n
+    exec python3 $::env(FLOW_DIR)/lib/eco_held_nets.py hold --def $build/functional_eco_route_in.def \
+      --lef $tech_lef --nets $build/functional_eco_route_nets.txt --release $build/functional_eco_released_nets.txt \
+      --near [expr {round($eco_route_near * [$block getDbUnitsPerMicron])}] \
+      --guides $build/functional_eco_route_in.guide --out $build/functional_eco_held.def \
+      --guides-out $build/functional_eco_held.guide >@ stdout 2>@ stderr
+    set markers [read_markers [route_held_session $round]]
+
+    # violations, and the held nets in them
+    set violations [llength $markers]
+    set more {}
+    foreach marker $markers {
+      foreach name [lindex $marker 3] {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        if {$name in $unrouted || $name in $released || $name in $more} continue
+        lappend more $name
+      }
+    }
+    note "routing round $round: [expr {[clock seconds] - $begin}] s, $violations violations, [llength $more] held nets in them"
+    if {!$violations || ![llength $more]} break
+    set released [concat $released $more]
+  }
+  file copy -force $build/reports/functional_eco_drc.rpt $build/reports/functional_eco_route_drc.rpt
+  note "[llength $released] held nets released: [lsort $released]"
+  exec python3 $::env(FLOW_DIR)/lib/eco_held_nets.py routes --def $build/functional_eco_held_routed.def \
+    --nets $build/functional_eco_route_nets.txt --release $build/functional_eco_released_nets.txt \
+    --original $build/functional_eco_route_in.def --out $build/functional_eco_routes.tcl >@ stdout 2>@ stderr
+
+  set rerouted [splice_routes $released]
   set changed [lmap name $rerouted { if {$name ni $released} continue; set name }]
   note "[llength $rerouted] nets rerouted: [llength $unrouted] touched by the patch, [llength $changed] held nets that the router changed"
   if {[llength $changed]} { note "held nets changed: [lsort $changed]" }
   note "detailed route: [expr {[clock seconds] - $begin}] s, $violations violations left"
+  write_tcl $build/functional_eco_rerouted.txt [join $rerouted \n]\n
+
+  save_stage $build/6_1_route.odb
+  write_report
+  commit_stage $build/6_1_route.odb
+  exit
+}
+
+# Corner-to-corner spacing (6_route.odb). The detailed router checks the corner rule only between
+# its own nets, never against a special wire, so the route step leaves corner markers between a
+# rerouted wire and a held one: sign-off's routing check found 27 on the first 1.1 layout, and the
+# router's own checker finds them too once every net is a plain net again, as here. Routing the
+# nets of a marker again, with the held nets released, only rolls the router's dice again (24,
+# 5, 3 and 3 markers in four rounds on a scratch copy), since it does not see the rule in routing
+# either. So each marker is patched instead (below), and the patches are checked.
+proc guide_boxes {names} {
+  global eco_corner_margin
+  set block [ord::get_db_block]
+  set margin [expr {round($eco_corner_margin * [$block getDbUnitsPerMicron])}]
+  set boxes {}
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { error "no net $name" }
+    set guides [$net getGuides]
+    if {![llength $guides]} { error "net $name has no guides" }
+    foreach guide $guides {
+      set box [$guide getBox]
+      lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+        [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    }
+  }
+  return $boxes
+}
+
+# markers of the router's checker in the boxes, merged first so that none overlap
+proc corner_markers {boxes tag} {
+  global build thread_count
+  set merged 1
+  while {$merged} {
+    set merged 0
+    set out {}
+    foreach box $boxes {
+      set placed 0
+      for {set i 0} {$i < [llength $out]} {incr i} {
+        lassign [lindex $out $i] xl yl xh yh
+        if {[lindex $box 0] <= $xh && [lindex $box 2] >= $xl && [lindex $box 1] <= $yh && [lindex $box 3] >= $yl} {
+          lset out $i [list [expr {min($xl, [lindex $box 0])}] [expr {min($yl, [lindex $box 1])}] \
+            [expr {max($xh, [lindex $box 2])}] [expr {max($yh, [lindex $box 3])}]]
+          set placed 1
+          set merged 1
+          break
+        }
+      }
+      if {!$placed} { lappend out $box }
+    }
+    set boxes $out
+  }
+  # The router's checker keeps the design that it first read, so each check is a session of its own
+  # on the database as it stands (FUNCTIONAL_ECO_STEP=corner_check).
+  write_tcl $build/functional_eco_corner_boxes.txt [join $boxes \n]\n
+  file delete -force $build/functional_eco_corner_check.odb $build/reports/functional_eco_corner_check.rpt
+  write_db $build/functional_eco_corner_check.odb
+  set ::env(FUNCTIONAL_ECO_STEP) corner_check
+  exec openroad -no_init -no_splash -threads $thread_count -exit \
+    -log $build/logs/functional_eco_corner_check_$tag.log $::env(FLOW_DIR)/stages/functional_eco.tcl >@ stdout 2>@ stderr
+  set channel [open $build/reports/functional_eco_corner_check.rpt]
+  set markers [read_markers [read $channel]]
+  close $channel
+  file delete $build/functional_eco_corner_check.odb
+  # a marker on the edge of two boxes comes twice
+  set unique {}
+  foreach marker $markers { dict set unique [lrange $marker 0 2] $marker }
+  note "corner check $tag: [llength $boxes] boxes, [dict size $unique] markers"
+  return [dict values $unique]
+}
+
+if {$step eq "corner_check"} {
+  read_db $build/functional_eco_corner_check.odb
+  set channel [open $build/functional_eco_corner_boxes.txt]
+  set boxes [split [string trim [read $channel]] \n]
+  close $channel
+  set text ""
+  set index 0
+  foreach box $boxes {
+    set file $build/reports/functional_eco_corner_box.rpt
+    file delete -force $file
+    drt::check_drc -box $box -output_file $file
+    if {![file exists $file]} { error "the router's checker wrote no report for box $box" }
+    set channel [open $file]
+    append text [read $channel]
+    close $channel
+    file delete $file
+    incr index
+  }
+  write_tcl $build/reports/functional_eco_corner_check.rpt $text
+  puts "functional_eco: $index boxes checked"
+  exit
+}
+
+# The patch across a corner marker's gap on one side (0 below or left, 1 above or right): the
+# wire's end on that side is drawn on until it runs the overlap alongside the other wire's end.
+proc corner_patch {marker side overlap} {
+  lassign $marker type layer box nets
+  lassign $box x0 y0 x1 y1
+  set width [[[[ord::get_db] getTech] findLayer $layer] getWidth]
+  if {$x1 - $x0 > $y1 - $y0} {
+    # the gap runs across x, between two upright wires
+    if {$side == 0} { return [list $layer [expr {$x0 - $width}] [expr {$y0 - $overlap}] $x0 [expr {$y1 + $overlap}]] }
+    return [list $layer $x1 [expr {$y0 - $overlap}] [expr {$x1 + $width}] [expr {$y1 + $overlap}]]
+  }
+  if {$side == 0} { return [list $layer [expr {$x0 - $overlap}] [expr {$y0 - $width}] [expr {$x1 + $overlap}] $y0] }
+  return [list $layer [expr {$x0 - $overlap}] $y1 [expr {$x1 + $overlap}] [expr {$y1 + $width}]]
+}
+
+proc add_patch {name rect} {
+  lassign $rect layer xl yl xh yh
+  set net [[ord::get_db_block] findNet $name]
+  set encoder [odb::dbWireEncoder]
+  $encoder append [$net getWire]
+  $encoder newPath [[[ord::get_db] getTech] findLayer $layer] ROUTED
+  set x [expr {($xl + $xh) / 2}]
+  set y [expr {($yl + $yh) / 2}]
+  $encoder addPoint $x $y
+  $encoder addRect [expr {$xl - $x}] [expr {$yl - $y}] [expr {$xh - $x}] [expr {$yh - $y}]
+  $encoder end
+}
+
+if {$step eq "corners"} {
+  read_db $build/6_1_route.odb
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set channel [open $build/functional_eco_rerouted.txt]
+  set rerouted [split [string trim [read $channel]]]
+  close $channel
+  set begin [clock seconds]
+  set left {}
+  set other {}
+  foreach marker [corner_markers [guide_boxes $rerouted] rerouted] {
+    lassign $marker type layer box nets
+    set mine [lmap name $nets { if {$name ni $rerouted} continue; set name }]
+    if {![llength $mine]} continue
+    if {$type eq "Corner Spacing"} {
+      lappend left $marker
+      note "corner marker: $layer [lmap value $box { format %.3f [microns $value] }] [join $nets { and }]"
+    } else {
+      dict incr other $type
+    }
+  }
+  foreach {type count} $other { note "$count markers of $type on rerouted nets, left to sign-off's rules" }
+  note "[llength $left] corner markers on rerouted nets"
+
+  # Corner patches. For each marker, the rerouted net's wire end gets a rectangle across the
+  # marker's gap until it runs alongside the other wire's end, as the router draws such an end
+  # where it sees the other net. Drawn on the side of the gap that holds the other wire, the patch
+  # shorts to it, and the next try takes the other side. A patch that leaves any marker on its net
+  # near it is taken out, and its corner marker stays.
+  set patched 0
+  if {[llength $left]} {
+    set overlap [expr {round($eco_corner_overlap * $dbu)}]
+    set patch_nets {}
+    set state {}
+    set index 0
+    foreach marker $left {
+      lassign $marker type layer box nets
+      set net [lindex [lmap name $nets { if {$name ni $rerouted} continue; set name }] 0]
+      set other [lindex [lmap name $nets { if {$name eq $net} continue; set name }] 0]
+      dict set state $index [list $net $other 0 trying]
+      if {$net ni $patch_nets} { lappend patch_nets $net }
+      incr index
+    }
+    write_def $build/functional_eco_patch_in.def
+    write_tcl $build/functional_eco_patch_nets.txt [join $patch_nets \n]\n
+    exec python3 $::env(FLOW_DIR)/lib/eco_held_nets.py routes --def $build/functional_eco_patch_in.def \
+      --nets $build/functional_eco_patch_nets.txt --out $build/functional_eco_patch_routes.tcl >@ stdout 2>@ stderr
+    for {set attempt 1} {$attempt <= 4} {incr attempt} {
+      splice_routes $patch_nets $build/functional_eco_patch_routes.tcl
+      set applied {}
+      set boxes {}
+      dict for {index item} $state {
+        lassign $item net other side status
+        if {$status eq "failed"} continue
+        set rect [corner_patch [lindex $left $index] $side $overlap]
+        add_patch $net $rect
+        lappend applied $index
+        lassign $rect layer xl yl xh yh
+        lappend boxes [list [expr {$xl - $dbu}] [expr {$yl - $dbu}] [expr {$xh + $dbu}] [expr {$yh + $dbu}]]
+      }
+      if {![llength $applied]} break
+      set found [corner_markers $boxes patch_$attempt]
+      set changed 0
+      foreach index $applied {
+        lassign [dict get $state $index] net other side status
+        lassign [corner_patch [lindex $left $index] $side $overlap] layer xl yl xh yh
+        set near {}
+        foreach marker $found {
+          lassign $marker type marker_layer marker_box marker_nets
+          if {$net ni $marker_nets} continue
+          lassign $marker_box mxl myl mxh myh
+          if {$mxl > $xh + 100 || $mxh < $xl - 100 || $myl > $yh + 100 || $myh < $yl - 100} continue
+          lappend near $marker
+        }
+        set shorted [llength [lmap marker $near { if {[lindex $marker 0] ne "Short" || $other ni [lindex $marker 3]} continue; set marker }]]
+        if {![llength $near]} {
+          set new [list $net $other $side ok]
+        } elseif {$side == 0 && $shorted} {
+          set new [list $net $other 1 trying]
+        } else {
+          set new [list $net $other $side failed]
+          note "patch on $net: [lmap marker $near { lrange $marker 0 1 }] near it, taken out"
+        }
+        if {$new ne [dict get $state $index]} { set changed 1 }
+        dict set state $index $new
+      }
+      if {!$changed} break
+    }
+    # the patches that passed, on the rerouted wiring as it was
+    splice_routes $patch_nets $build/functional_eco_patch_routes.tcl
+    set still {}
+    dict for {index item} $state {
+      lassign $item net other side status
+      set marker [lindex $left $index]
+      if {$status eq "ok"} {
+        set rect [corner_patch $marker $side $overlap]
+        add_patch $net $rect
+        incr patched
+        note "corner patch on $net against $other: [lindex $rect 0] [lmap value [lrange $rect 1 end] { format %.3f [microns $value] }]"
+      } else {
+        lappend still $marker
+      }
+    }
+    set left $still
+  }
+  foreach marker $left {
+    lassign $marker type layer box nets
+    note "corner marker left: $layer [lmap value $box { format %.3f [microns $value] }] [join $nets { and }]"
+  }
+  note "corner patches: $patched, [llength $left] corner markers left, [expr {[clock seconds] - $begin}] s"
+
+  # the whole rerouted metal checked again
+  set after {}
+  foreach marker [corner_markers [guide_boxes $rerouted] final] {
+    lassign $marker type layer box nets
+    if {$type ne "Corner Spacing"} continue
+    if {![llength [lmap name $nets { if {$name ni $rerouted} continue; set name }]]} continue
+    lappend after $marker
+  }
+  note "final check: [llength $after] corner markers on rerouted nets"
 
   save_stage $build/6_route.odb
   report_stage functional_eco $build/reports

@@ -91,3 +91,15 @@ set eco_delay_rounds 4
 # (the stubborn tiles) went over the whole block and took 34 to 45 GB here.
 set eco_route_rounds 3
 set eco_route_iterations 4
+
+# A scratch session of the router holds only the nets with a wire within this of the guides of
+# the nets that it routes (um): it routes inside the guides, and the rest only cost memory.
+set eco_route_near 3.0
+
+# corner-to-corner spacing
+# The router leaves corner markers against held wires (see the stage). The check covers the metal
+# within this margin of the rerouted nets' guides (um), and a patch makes the rerouted wire's end
+# run this far (um) alongside the other wire's end, as the router's own patches do where it sees
+# the other net (1 nm seen).
+set eco_corner_margin 0.5
+set eco_corner_overlap 0.002
