@@ -149,15 +149,13 @@ The functional ECO of release 1.1 (a stored radius of 0 turns trapping off,
 read in the same way against the requirements and the routed 1.0 layout.
 Rows E1 to E5 come from that reading, row E6 from working the new
 register write through the sampling edge, and row E7 from the first 1.1
-sign-off run. E3 and E7 are open because sign-off's routing and DRC checks
-found 27 corner-to-corner markers between the ECO's wires and held 1.0
-wires on the first 1.1 layout, and E5 because the release run of both
-configurations has not been made. The "covered by" column names the
-bench run of the patched testbench, the ECO stage's report or the check of
-the 1.1 sign-off configuration (``signoff/trap_engine_eco.toml``).
-A row is marked pass when its run has been made on the first 1.1 layout
-(ECO scripts of commit 5b323fb, run record *Release 1.1 functional ECO,
-first run*) and has passed, and open otherwise.
+sign-off run, which found 27 corner-to-corner markers between the ECO's
+wires and held 1.0 wires. The "covered by" column names the bench run of
+the patched testbench, the ECO stage's report or the check of the 1.1
+sign-off configuration (``signoff/trap_engine_eco.toml``). Every row is
+marked pass: its run was made in the release 1.1 run of commit 621fa4f
+(run record *Release 1.1: the run*), where both configurations gave
+SIGNOFF PASS, and passed.
 
 
 ==== ======== ============================================ ========================================== ==================== ======
@@ -176,7 +174,7 @@ E2   serious  The stored radius needs a new register. The  Each new flop is a sc
               swap nor the tree runs in an ECO, and        clocked from that flop's leaf net.
               scan_shift fails with a flop outside every
               chain.
-E3   serious  The route stage fills every gap before       Remove the fill, place the new and spare   frozen (placement)   open
+E3   serious  The route stage fills every gap before       Remove the fill, place the new and spare   frozen (placement)   pass
               detailed routing. With every start cell      cells with every start cell locked, fill   and drc on the 1.1
               locked there is no free site, and fill       again, then route the touched nets. The    layout
               placed after the ECO route puts decap M1     frozen check leaves fill out and fails an
@@ -188,7 +186,7 @@ E4   serious  The 1.0 hold margin is +1.8 ps. The timing   Parasitics are extrac
               and read the 1.0 route's parasitics, so a    a delay cell on a new or touched net,      modes on the 1.1
               spliced scan wire or a short new path stays  counted in the cells added.                layout
               a hold miss, timed on the wrong parasitics.
-E5   serious  Editing the released RTL, bench or ECO       The released sources, scripts and          both configurations  open
+E5   serious  Editing the released RTL, bench or ECO       The released sources, scripts and          both configurations  pass
               script in place reruns 1.0's synthesis or    configuration stay. The 1.1 changes are    SIGNOFF PASS in one
               ECO stages, so the frozen start need not be  patches in ``eco/`` applied to a copy, and release run, and the
               the signed-off layout. The 1.0 RTL also      the ECO has its own scripts, build folder  1.0 layout byte for
@@ -200,7 +198,7 @@ E6   minor    A radius write acknowledged at the edge      The interface rule fo
               acknowledged one edge later must not. A      cases and fails a timed ``RADIUS`` write   one edge later)
               write retried while ``in_ready`` is low is   that was retried.
               stored early and tests neither.
-E7   serious  The touched nets are routed against held 1.0 The stage checks the touched nets' metal   routing and drc on   open
+E7   serious  The touched nets are routed against held 1.0 The stage checks the touched nets' metal   routing and drc on   pass
               wires, which the router takes as special     with the router's checker once every net   the 1.1 layout
               wires. It never checks the corner rule (20   is a plain net again, and patches each
               nm) against them, and sign-off found 27      corner marker: the rerouted wire's end

@@ -200,7 +200,9 @@ come out byte for byte as in 1.0. The Liberty models at SS, TT and FF are
 new (cell area 23,776 um2 against 23,714 um2, and input pin capacitances
 that the new gates load), and so is the bank table, whose slacks moved by at
 most 2.5 ps (bank K0, whose read nets the ECO's router moved). The GDS, netlist,
-SPEF and SDC of 1.1 are built into ``build/trap_engine_eco/views/``.
+SPEF and SDC of 1.1 are built into ``build/trap_engine_eco/views/``. The
+release 1.1 run of commit 621fa4f rebuilt the layout and these views and
+signed both off (run record *Release 1.1: the run*).
 
 Spare cells
 -----------

@@ -31,6 +31,8 @@ Run                            Commit   Stage        WNS (ps)   TNS (ps)  Hold  
 `release-candidate`_, views    ba98ddd  sign-off     +35.3 (b)  0 (b)     +1.8     0         0 (c) 9,954 (e)
 `release-1.0`_                 5d5ee8e  sign-off     +35.3 (b)  0 (b)     +1.8     0         0 (c) 9,954 (e)
 `functional-eco`_ (1.1, f)     5b323fb  sign-off     +35.0 (b)  0 (b)     +1.2     0         27    10,017 (e)
+`functional-eco`_, make run    041c3ba  sign-off     +35.0 (b)  0 (b)     +1.2     0         0 (c) 10,017 (e)
+`release-1.1`_                 621fa4f  sign-off     +35.0 (b)  0 (b)     +1.2     0         0 (c) 10,017 (e)
 ============================== ======== ============ ========== ========= ======== ========= ===== ============
 
 (a) placement with ideal clocks; the clock tree stage stopped.
@@ -51,6 +53,7 @@ Run                            Commit   Stage        WNS (ps)   TNS (ps)  Hold  
 .. _release-candidate: release-candidate.rst
 .. _release-1.0: release-1.0.rst
 .. _functional-eco: functional-eco.rst
+.. _release-1.1: release-1.1.rst
 
 Records of check runs that are not flow runs: `own-checks-bad-inputs
 <own-checks-bad-inputs.rst>`_ (each own script on a bad input),

@@ -178,10 +178,45 @@ stage now uses (``corners`` step, after the route step).
   nets: 3 end-of-line keep-out and 1 metal spacing); sign-off's routing
   check on the first layout failed only on the corner rule.
 
+The make run
+============
+
+``make eco-final THREADS=8`` and ``make eco-views`` then built the 1.1
+layout with these steps from the main build folder (commit 041c3ba, whose
+ECO stage is that of the release commit 621fa4f), and ``signoff run
+signoff/trap_engine_eco.toml --record`` judged it::
+
+    functional_eco: routing round 1: 331 s, 38 violations, 21 held nets in them
+    functional_eco: routing round 2: 826 s, 0 violations, 0 held nets in them
+    functional_eco: 236 nets rerouted: 217 touched by the patch, 19 held nets that the router changed
+    functional_eco: corner check rerouted: 49 boxes, 226 markers
+    functional_eco: 27 corner markers on rerouted nets
+    functional_eco: corner check patch_1: 21 boxes, 128 markers
+    functional_eco: corner check patch_2: 21 boxes, 0 markers
+    functional_eco: corner check patch_3: 21 boxes, 0 markers
+    functional_eco: corner patches: 27, 0 corner markers left, 360 s
+    functional_eco: corner check final: 49 boxes, 199 markers
+    functional_eco: final check: 0 corner markers on rerouted nets
+
+The route step's scratch sessions now hold only the routed nets with a wire
+within 3 um of the guides of the nets that they route (12,045 of 57,067 in
+the first round), which took the step's peak memory from 18.3 GB to
+14.6 GB; it released 21 held nets and changed 19, as the first run did. The 27
+patches are the 27 corner markers that sign-off had found on the first
+layout, met again by the same route. The six views came out byte for byte
+as committed in ``views/release-1.1/``, and the timing ECO made no swap.
+
+The sign-off run gave SIGNOFF PASS (30 passed; antenna, levels, faults and
+record not applicable, the last because ``--record`` writes the figures),
+with routing 6 of 6 and DRC 3 of 3, frozen 6 of 6 and goals 8 of 8. Every
+figure that it wrote to ``runs/signoff.csv`` equals the first run's, so the
+file did not change: the patches and the changed routes moved no figure of
+the record (setup +35.0 ps, hold +1.2 ps, wire length 512,120 um). The
+pending rows of the 1.1 configuration were then removed.
+
 What was not run
 ================
 
-The 1.1 layout was built by running the stages' scripts directly into a
-scratch folder, not by ``make eco-final``, and ``make signoff`` has not run
-both configurations from a clean checkout. The release run of 1.1 has not
-been made.
+The first 1.1 layout was built by running the stages' scripts directly
+into a scratch folder, not by ``make eco-final``; the make run above and
+the release run (run record *Release 1.1: the run*) were built by make.
