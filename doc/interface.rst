@@ -274,12 +274,13 @@ Register map
 Registers are 32 bits at word-aligned byte addresses. Bits not listed read 0
 and ignore writes.
 
-====== ================ ========================================= ========== ======
+====== ================ ========================================= ========== =======
 Addr   Name             Fields                                    Reset      Access
-====== ================ ========================================= ========== ======
-0x00   ``ID``           31:16 0x5452 ("TR"), 15:8 version 0x02,   constant   RO
+====== ================ ========================================= ========== =======
+0x00   ``ID``           31:16 0x5452 ("TR"), 15:8 version 0x03,   constant   RO
                         7:0 ``NEIGHBORS`` as built
-0x04   ``STATUS``       0 framing error, sticky                   0          W1C
+0x04   ``STATUS``       0 framing error, sticky (W1C),            0          W1C, RO
+                        1 busy (RO)
 0x08   ``WEIGHTS``      7:0 w_C, 15:8 w_M, 23:16 w_Y, 31:24 w_K   0xFF206050 RW
 0x0C   ``THRESHOLD``    7:0 edge threshold T                      0x20       RW
 0x10   ``BAND``         7:0 density band B                        0x10       RW
@@ -287,16 +288,35 @@ Addr   Name             Fields                                    Reset      Acc
 0x18   ``RADIUS``       1:0 radius 0, 1 or 2 (0 turns trapping    0x2        RW
                         off)
 0x1C   ``FLUSH_IDLE``   15:0 idle limit in cycles                 0x400      RW
-====== ================ ========================================= ========== ======
+====== ================ ========================================= ========== =======
 
 The reset weights are w_C = 0x50, w_M = 0x60, w_Y = 0x20 and w_K = 0xFF. With
-``NEIGHBORS`` at its built value of 16, ``ID`` reads 0x54520210. Each of the
-eight version bits comes from a tie cell of its own, so that a later
-metal-only change can re-strap the version without new base layers.
+``NEIGHBORS`` at its built value of 16, ``ID`` reads 0x54520310. Each of the
+eight version bits comes from a tie cell of its own, so that a metal-only
+change can re-strap the version without new base layers.
+
+``STATUS[1]`` (busy) is high while the block holds a strip, from the transfer
+of its ``in_first`` beat until its ``out_last`` beat has left. The wait for
+the next strip, the flush, pad beats and a stalled ``out_ready`` all count as
+held. Beats dropped outside a strip do not, and reset clears busy together
+with the strips that it cuts. Let I(k) be the number of ``in_first`` beats and
+O(k) the number of ``out_last`` beats that transferred at edges up to k since
+reset ended. A read whose access edge is e returns busy = 1 exactly when
+I(e-3) > O(e-2). For example, if a strip finds the block idle and its
+``in_first`` beat transfers at edge t, a read at edge t+2 still returns 0 and
+a read at edge t+3 returns 1. When the ``out_last`` beat of the last held
+strip transfers at edge u, a read at edge u+1 still returns 1 and a read at
+edge u+2 returns 0. Back-to-back strips keep busy high between them, because
+the next ``in_first`` transfers while the previous strip's output is still
+leaving.
 
 Release 1.1 changed two things against release 1.0. A ``RADIUS`` write of 0
 now stores 0 and turns trapping off, where 1.0 stored 1. The version field
 reads 0x02, where 1.0 read 0x01 (``ID`` 0x54520110).
+
+Release 1.2 changed two things against release 1.1. ``STATUS[1]`` reads
+busy, where 1.1 read 0. The version field reads 0x03, where 1.1 read 0x02
+(``ID`` 0x54520210).
 
 Field rules
 -----------
@@ -309,6 +329,7 @@ Register         Written value                        Stored and read back
 ``ID``           anything                             ignored, ID unchanged
 ``STATUS``       bit 0 = 1                            bit 0 cleared
 ``STATUS``       bit 0 = 0                            unchanged
+``STATUS``       bit 1, either value                  ignored, bit 1 reads busy
 ``INTENSITY``    bits 15:0 from 0 to 256              that value
 ``INTENSITY``    bits 15:0 above 256                  256
 ``RADIUS``       bits 1:0 = 0                         0, trapping off
@@ -425,6 +446,8 @@ write while an ``in_first`` beat waits     Applies to the following strips,
                                            occurs.
 ``STATUS`` read at the edge it is set      Returns 0, the value before the
                                            edge. The next read returns 1.
+``STATUS`` read as busy rises or falls     Bit 1 follows the edge rule for
+                                           busy under "Register map".
 write to ``ID``                            Acknowledged and ignored.
 unmapped or unaligned address              Acknowledged, reads 0, ignores
                                            writes.
