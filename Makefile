@@ -124,7 +124,7 @@ clean:
 # tests of the model and the RTL
 SIGNOFF_CONFIG := signoff/trap_engine.toml
 
-test: model-test cases-check bench eco-test
+test: model-test cases-check bench eco-test metal-test
 
 model-test:
 	python3 model/test_model.py
@@ -147,14 +147,17 @@ early: $(PLACE)
 # A release run adds SIGNOFF_FLAGS=--release.
 SIGNOFF_FLAGS ?=
 
-# Release 1.0 and then release 1.1, each with its own configuration and the own scripts on its layout
-signoff: final views eco-final eco-views
+# Releases 1.0, 1.1 and 1.2, each with its own configuration and the own scripts on its layout
+signoff: final views eco-final eco-views metal-final metal-views
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS); status=$$?; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory eco-own-checks || status=1; \
+	signoff run $(METAL_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory metal-own-checks || status=1; \
 	exit $$status
 
 include signoff/checks.mk
 include flow/views.mk
 include eco/eco.mk
+include eco/metal.mk
