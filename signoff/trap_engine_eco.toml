@@ -74,6 +74,8 @@ reason = "release 1.1 is an ECO on the signed-off 1.0 layout, whose outline, pin
 
 # The patch adds 99 cells (90 gates, 8 version ties and the new flop), 8 ties of the opposite
 # value and 638 spare cells, and may add a few delay cells for hold: at most 760.
+# Sign-off counts only the new cells with a connected pin (679), leaving out the 58 spare TIEHI and
+# the 8 partner ties. The bound was set on every placed cell, the larger count, so it stays at 760.
 [[goal]]
 figure = "cells_added"
 max = 760
