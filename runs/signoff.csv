@@ -29,3 +29,18 @@ trap_engine_eco,setup_slack_ns,0.034984
 trap_engine_eco,synth_cells,49617
 trap_engine_eco,timed_endpoints,62472
 trap_engine_eco,wire_length_um,512120
+trap_engine_metal,bench_cycles,15901
+trap_engine_metal,bench_pixels_per_cycle,2
+trap_engine_metal,cell_area_um2,10016.8
+trap_engine_metal,core_area_um2,45079.5
+trap_engine_metal,die_area_um2,46494.2
+trap_engine_metal,die_aspect,1.49113
+trap_engine_metal,excepted_endpoints,0
+trap_engine_metal,exceptions,2
+trap_engine_metal,hold_slack_ns,0.001232
+trap_engine_metal,period_ns,1
+trap_engine_metal,power_mw,119.973
+trap_engine_metal,setup_slack_ns,0.034971
+trap_engine_metal,synth_cells,49648
+trap_engine_metal,timed_endpoints,62472
+trap_engine_metal,wire_length_um,512356
