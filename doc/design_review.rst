@@ -206,3 +206,66 @@ E7   serious  The touched nets are routed against held 1.0 The stage checks the 
               Routing the markers' nets again only moves   and a patch that shorts or leaves another
               them (24, 5, 3, 3 in four rounds).           marker near it is redrawn or taken out.
 ==== ======== ============================================ ========================================== ==================== ======
+
+
+Release 1.2 metal-only ECO
+==========================
+
+Release 1.2 (``STATUS[1]`` busy, ``ID`` version 0x03) is made on the routed
+1.1 layout with every base layer kept, so only metal and via masks change.
+Its plan was read in the same way against the requirements and the 1.1
+layout's records. The "covered by" column names the check of the 1.2
+sign-off configuration (``signoff/trap_engine_metal.toml``), the ECO stage's
+report (``flow/stages/metal_eco.tcl``) or a bench run of the 1.2 testbench.
+Every row is marked pass: its check or run was made on the 1.2 layout in
+the main build folder, where the configuration gave SIGNOFF PASS (run
+record *Release 1.2 metal-only ECO*), and passed.
+
+==== ======== ============================================ ========================================== ==================== ======
+ID   Severity Failing case                                 Fix                                        Covered by           Status
+==== ======== ============================================ ========================================== ==================== ======
+M1   serious  The 1.1 stage copies each changed register's The patch is a hand edit of the 1.1        equiv and rtl on the pass
+              whole fan-in in synthesis's own cells and    layout's netlist, written as a table in    1.2 layout, the
+              removes the old cone. For ``reg_rdata[1]``   the ECO's settings file: one term ORed     stage's spare
+              that is the bit's read multiplexer with its  into the existing read bit 1 cone from     report, frozen
+              address decode, and for ``reg_rdata[8]`` a   spare cells, and version bit 0's           (base_layers)
+              new tie: cells of kinds the spare mix lacks, load moved to its partner TIEHI. The
+              and cells removed.                           register compare of the two syntheses only
+                                                           confirms that exactly those two registers
+                                                           change.
+M2   serious  Sign-off counts only new cells with a        ``cells_added`` is bounded by 1, the       goals and frozen on  pass
+              connected pin, so connecting a pinless spare version bit 0 TIEHI that the patch         the 1.2 layout
+              (a version partner tie) counts as an added   connects. The old TIELO keeps its output
+              cell, and a bound of 0 fails a correct       net, and base_layers holds every cell and
+              metal-only change.                           its place.
+M3   serious  Every new connection changes M1, V1 and M2,  The ECO routes on M2 and M3 only. A net    frozen (layers) on   pass
+              and the 1.1 route step destroys a touched    that loses a pin keeps its wire up to the  the routed database
+              net's wire whole and releases held nets to   branches that served that pin. A tapped    and on the 1.2
+              any layer, which would change upper masks.   net keeps its wire and gets a stub routed  layout
+              A spare tie net (group 10) and the read bit  to one of its old pins and spliced on. A
+              1 term (``_27703_``) have M4 wire.           held net is released only if all its wire
+                                                           lies on M1 to M3. Group 10's own NAND2,
+                                                           whose tie branch runs on M4, is not used.
+M4   serious  The parent stops ``clk`` after ``STATUS[1]`` The integration notes hold ``in_valid``    doc/integration.rst, pass
+              reads 0. ``in_ready`` is a flop output and   low from before the read that returns 0    the interface's edge
+              stays high while the clock is stopped, so a  until the clock has run again for one      rule, bench busy
+              band engine that presents a beat counts a    edge, and the interface states the rise    checks
+              transfer that the block never takes.         and fall lags.
+M5   minor    Every spare input sits on the group's low    NAND2 functions come from a NAND2, an      equiv, the stage's   pass
+              tie, so a spare AOI22 or OAI21 computes a    AOI22 with its B inputs low or an OAI21    spare report
+              NAND2 with its unused inputs low, not a      with A2 low, and each group's one NOR2 is
+              NOR2.                                        used as a NOR2. No spare input is taken
+                                                           high.
+M6   minor    The 1.1 make chain runs the timing ECO's     The 1.2 chain runs that stage with no      frozen (base         pass
+              swap steps, which change Vt or size and so   rounds, as a check that fails on a miss.   layers), slack on
+              base layers.                                                                            the 1.2 layout
+M7   minor    A tapped net's existing loads, a tapped      The stage times the worst path through     slack (hold) at SS,  pass
+              flop's scan successor among them, are first  every load of each tapped net and to the   TT and FF in both
+              timed at sign-off against hold margins of a  patched registers' D pins, at every        modes on the 1.2
+              few picoseconds.                             corner in both modes, and fails on a miss. layout
+M8   serious  The anchor of a stub can lie where a held    The route step moves such a stub to the    the stage's routing  pass
+              net with M4 wire blocks the way (address     tapped net's next nearest pin, and checks  rounds and its
+              bit 3's stub against ``_14368_``), and the   the routed metal around the ECO's nets     checker comparison
+              router leaves corner markers against held    with the router's checker against the
+              wires, as in 1.1.                            start, patching new corner markers.
+==== ======== ============================================ ========================================== ==================== ======

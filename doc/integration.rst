@@ -243,6 +243,80 @@ each, 0.3 to 0.7 um away, is a tie of the other value named
 ``spare_00`` is within 14 um. To change version bit i in metal, the read
 logic's input is moved from the version tie's output to its partner's.
 
+Release 1.2
+===========
+
+Release 1.2 is a metal-only ECO on the routed 1.1 layout: every cell, its
+place and the fill stay, and only M1 to M3 with V1 and V2 change (five
+masks). Two things change for the parent (*Trapping engine interface*,
+section "Register map"):
+
+* ``STATUS[1]`` reads busy: 1 while the block holds a strip, from its
+  ``in_first`` beat until its ``out_last`` beat has left, and 0 otherwise.
+  Writes leave it alone, and ``STATUS[0]`` keeps its W1C behaviour.
+* ``ID`` reads version 0x03 (0x54520310 with ``NEIGHBORS`` 16).
+
+The outline, the pins and their order, the layers above M3, the supply
+straps, the port budgets and the clock entry are those of 1.0 and 1.1.
+The 1.2 views are in ``views/release-1.2/``. The LEF abstract and the pin
+file are byte for byte those of 1.1, because the abstract blocks every used
+layer over the whole outline and no pin moved. The Liberty models at SS, TT
+and FF were rebuilt from the 1.2 layout. 532 of their 6,016 lines differ
+from 1.1, each by at most 0.05 ps (SS). Where the differences come from
+was not traced. The
+bank table is rebuilt and differs from 1.1 by 0.1 ps in one figure. The GDS,
+netlist, SPEF and SDC of 1.2 are built into ``build/trap_engine_metal/views/``.
+
+Stopping the clock between jobs
+-------------------------------
+
+The parent's power manager may stop ``clk`` once a ``STATUS`` read returns
+busy 0, with this rule:
+
+1. Drop ``in_valid`` and keep it low. From the last ``in_first`` transfer
+   to the read must be at least three edges, because busy rises three edges
+   after that transfer as seen by a read (the interface's edge rule), so a
+   read any earlier can return 0 for a strip that the block has taken.
+2. Read ``STATUS``. If bit 1 is 1, read again later.
+3. With bit 1 at 0 the block holds no pixel, and ``clk`` may stop.
+4. Keep ``in_valid`` low until ``clk`` has run again for at least one edge.
+
+Step 4 matters because ``in_ready`` is a flop output and stays high while
+the clock is stopped. A band engine on its own clock that sees it high
+counts a transfer that the block never takes, and the rest of that strip is
+then dropped as beats outside a strip. ``out_ready`` may do as it likes
+while busy reads 0, since no beat is waiting. Register writes need a running
+clock as before.
+
+Spares used and left
+--------------------
+
+The fix takes eight cells of spare groups 10 (next to the sequencer's settings
+queue and credit counter) and 00 (next to the register port), and the
+version bit 0 partner tie:
+
+=========================== ====================== ==========================================
+Spare                       Function               Nets
+=========================== ====================== ==========================================
+``spare_10_inv_0``          inverter               ``credits[5]`` from its flop's QN
+``spare_10_oai21_0``        NAND2 (A2 low)         queue count bits 0 and 1 ORed
+``spare_10_aoi22_0``        NAND2 (B inputs low)   queue count bit 2, or credits below 32
+``spare_10_nor2_0``         NOR2                   idle, the complement of busy
+``spare_10_buf_0``          buffer                 idle, driven about 80 um west
+``spare_00_nor2_0``         NOR2                   address bits 4 and 3 low
+``spare_00_nand2_0``        NAND2                  not ``STATUS``
+``spare_00_oai21_0``        OAI21                  read bit 1 ORed with ``STATUS`` and busy
+``spare_version_0_tiehi``   tie high               version bit 0
+=========================== ====================== ==========================================
+
+Left for later fixes are 572 spare cells, not counting the tie-low cells:
+every group keeps its 10 except group 00, which keeps 7, and group 10, which
+keeps 5 (its ``NAND2x1``, ``XNOR2x2``, ``HB2xp67``, ``TIEHIx1`` and one
+``INVx2``). Seven version partner ties are left, those of bits 1 to 7. Group
+10's ``NAND2x1`` reaches its tie net over M4, so a fix that takes it changes
+M4 as well. The ECO stage's report lists the spares left per group
+(``build/trap_engine_metal/reports/metal_eco_patch.rpt``).
+
 Rebuilding the views
 ====================
 

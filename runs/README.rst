@@ -33,6 +33,7 @@ Run                            Commit   Stage        WNS (ps)   TNS (ps)  Hold  
 `functional-eco`_ (1.1, f)     5b323fb  sign-off     +35.0 (b)  0 (b)     +1.2     0         27    10,017 (e)
 `functional-eco`_, make run    041c3ba  sign-off     +35.0 (b)  0 (b)     +1.2     0         0 (c) 10,017 (e)
 `release-1.1`_                 621fa4f  sign-off     +35.0 (b)  0 (b)     +1.2     0         0 (c) 10,017 (e)
+`metal-eco`_ (1.2)             8ac07ae  sign-off     +35.0 (b)  0 (b)     +1.2     0         0 (c) 10,017 (e)
 ============================== ======== ============ ========== ========= ======== ========= ===== ============
 
 (a) placement with ideal clocks; the clock tree stage stopped.
@@ -54,6 +55,7 @@ Run                            Commit   Stage        WNS (ps)   TNS (ps)  Hold  
 .. _release-1.0: release-1.0.rst
 .. _functional-eco: functional-eco.rst
 .. _release-1.1: release-1.1.rst
+.. _metal-eco: metal-eco.rst
 
 Records of check runs that are not flow runs: `own-checks-bad-inputs
 <own-checks-bad-inputs.rst>`_ (each own script on a bad input),

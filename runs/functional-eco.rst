@@ -122,7 +122,7 @@ Mutants, all / control          30/30, 18/20       30/30, 18/20
 ==============================  =================  =================
 
 Sign-off counts 679 added cells against the stage's 745 (107 of the patch
-and 638 spares). The difference of 66 was not traced. Every other check passed: equivalence and the RTL comparison
+and 638 spares). The difference of 66 is traced in the release 1.1 record (*Release 1.1: the run*, "Added cells"). Every other check passed: equivalence and the RTL comparison
 against the patched design, gate-level simulation of the twelve bench runs
 on both netlists, coverage (100% of lines and branches), LVS, the grid, IR
 drop, power, placement, the outline goals and the ECO's own goals

@@ -19,44 +19,41 @@ Flow runs are recorded in [runs/](runs/README.rst).
 
 ## Status
 
-This is **release 1.1**, made from commit 621fa4f, and the block is
-**signed off** on it: both sign-off configurations gave **SIGNOFF PASS**
-in one release run.
+This is **release 1.2**. Its layout gave **SIGNOFF PASS** in the main
+build folder (30 checks passed, `frozen`, `goals`, `equiv` and `rebuilt`
+among them), and every own script passed on it (run record
+[metal-eco](runs/metal-eco.rst)).
 
-Release 1.1 is a functional ECO on the routed release 1.0 layout: a
-`RADIUS` write of 0 now turns trapping off, and `ID` reads version 0x02
-from tie cells that a metal-only change can re-strap. The 1.0 sources,
-scripts and configuration stay as released, and `make` still builds the 1.0
-layout from them into `build/trap_engine/`. The 1.1 changes to the RTL,
-model and bench are patches in `eco/`, applied to a copy in
-`build/trap_engine_eco/src`. The ECO stage
-(`flow/stages/functional_eco.tcl`) copies the changed registers' fan-in
-cones into the 1.0 layout, splices the new register into a scan chain, adds
-638 spare cells in 58 groups, routes the 217 touched nets against the held
-1.0 wires, and patches the 27 corner-to-corner spacing markers that the
-router leaves against held wires. Its own configuration,
-`signoff/trap_engine_eco.toml`, holds the 1.1 layout to the 1.0 ports,
-pins, pin order, outline and placement.
+Release 1.2 is a metal-only ECO on the routed release 1.1 layout:
+`STATUS[1]` now reads busy (the block holds a strip), so that the parent
+can stop the clock between jobs, and `ID` reads version 0x03. Every cell,
+its place and the fill of 1.1 are kept, and only M1, V1, M2, V2 and M3
+change (five masks). The ECO stage (`flow/stages/metal_eco.tcl`) edits the
+1.1 layout's netlist by hand from eight spare cells and the version bit 0
+partner tie (a table in `flow/trap_engine/metal_eco.tcl`), cuts the tie
+branches of the spare inputs that it takes, splices a stub onto each of the
+eight nets that gain a load, and routes 18 nets on M2 and M3 against the
+held 1.1 wires. Its configuration, `signoff/trap_engine_metal.toml`, holds
+the 1.2 layout to the 1.1 ports, pins, pin order, outline and base layers
+and to its M4 to M9 metal, with goals of 1 cell added (the partner tie,
+which had no connected pin), none removed or moved and at most 22 nets
+rerouted (21 measured). Run record: [metal-eco](runs/metal-eco.rst).
 
-One `make signoff THREADS=8 SIGNOFF_FLAGS=--release` in a fresh clone of
-commit 621fa4f built the ECO from the 1.0 layout, the 1.1 views, and ran
-both sign-offs and the own scripts on both layouts (run record
-[release-1.1](runs/release-1.1.rst)), in 1 h 13 min. The clone's build
-folder started empty: the same clone, at commit 99d767b, whose 1.0 sources,
-flow files and configuration are those of 621fa4f, had first built the 1.0
-layout and views into it, and the release command found them up to date.
-That 1.0 layout is byte for byte the release 1.0 layout. The verdicts were SIGNOFF PASS for
-`trap_engine_eco` (31 checks passed, the lock, `rebuilt`, `frozen`, `goals` and `record` among them; antenna, levels and faults do not apply) and SIGNOFF PASS for `trap_engine`
-(29 passed; its lock was not found from that clone, and a second `--release`
-run of the same configuration with the lock in reach gave SIGNOFF PASS with
-the lock compared, 30 passed). Every own script passed on both
-layouts.
+The 1.0 and 1.1 sources, scripts, configurations and views stay as
+released. `make` still builds the 1.0 layout into `build/trap_engine/`, the
+1.1 layout from it into `build/trap_engine_eco/`, and the 1.2 layout from
+that into `build/trap_engine_metal/`. The 1.2 changes to the RTL, model and
+bench are patches in `eco/` applied after the 1.1 patches.
+
+Release 1.1, commit 621fa4f, was signed off in its release run (run record
+[release-1.1](runs/release-1.1.rst)): 679 cells added, 28 removed, none
+moved, 264 nets rerouted, setup and hold at every corner within 1.4 ps of
+1.0.
 
 Release 1.0, commit 5d5ee8e, is signed off as before (run record
 [release-1.0](runs/release-1.0.rst)), and its figures are in the table
-below. The 1.1 figures against 1.0 are in the release 1.1 record: setup
-and hold at every corner within 1.4 ps of 1.0 (hold +1.2 ps at FF against
-+1.8 ps), 679 cells added, 28 removed, none moved, 264 nets rerouted.
+below. The 1.2 figures against 1.1 are in the 1.2 record: setup at SS and
+FF and hold at SS and FF equal to 1.1's, TT within 1 ps.
 
 The third pass, signed off earlier at commit 50fe39b, has the same outline
 and figures within 2%, but its placement came from a session whose
@@ -116,8 +113,13 @@ model and bench (with the new `radius0` run), the functional ECO with spare
 cells and version ties, its corner patches, the frozen table and ECO goals,
 its views, and both configurations signed off in one release run
 ([functional-eco](runs/functional-eco.rst), [release-1.1](runs/release-1.1.rst)).
+For release 1.2: the busy bit and version 0x03 in the specification, the
+patched model and bench (busy checked on every `STATUS` read from the port
+handshakes), the metal-only ECO with its frozen layers and goals, its
+timing check, its views and its sign-off
+([metal-eco](runs/metal-eco.rst)).
 
-Open for release 1.0 and release 1.1: no sign-off item. The weaknesses
+Open for releases 1.0, 1.1 and 1.2: no sign-off item. The weaknesses
 below are listed and not mended.
 
 Resting on an estimate: the banks' timing comes from a typical-only view
@@ -158,6 +160,21 @@ Weaknesses seen and listed:
   checker and on sign-off's routing check; sign-off's DRC deck ran on a
   sample of 98 of the die's 486 windows, which need not hold a patch. The
   router itself never reported a corner marker.
+* No sign-off mutant lands in the busy logic of release 1.2 either. Eight
+  faults planted by hand (busy one edge early or late at either end, a term
+  missing, version 0x02, bits 0 and 1 swapped) each failed the 1.2 bench in
+  scratch copies, a run that is not part of the record.
+* The 1.2 model predicts busy only where the order of beats decides it;
+  between a strip's first and second beat and while a closed strip's
+  output drains, only the bench's polled reads check it. The exact edges
+  of the rise and fall are hit by one run (`late` with `+poll_edges`).
+* Each 1.2 stub ends on an old pin of its net next to that net's own via,
+  so such a pin carries two vias of one net. The router's checker found no
+  new marker around the ECO's nets, and sign-off's DRC samples windows.
+* Every port's timing is taken against the register that `at_mean_arrival`
+  finds nearest the mean clock arrival, a choice that femtoseconds decide.
+  In 1.1 it changed register and moved the FF hold of `scan_in[2]` by
+  0.55 ps without any change on the path; a later ECO can do the same.
 * The ECO stage removes 648 start fill cells and puts the rest back.
   Sign-off's frozen placement check leaves fill out, and an exception that
   matches no change fails it, so the removed fill is counted in the stage's
@@ -172,8 +189,8 @@ The test command, which CI runs through `.ci/run`:
 
 It runs the model's own tests, regenerates the bench cases and compares them
 with the committed ones, and runs `signoff` on the RTL (lock, design, bench,
-coverage and mutants), for release 1.0 and then for the patched release 1.1
-sources. Other targets:
+coverage and mutants), for release 1.0, then for the patched release 1.1
+sources, and then for the patched release 1.2 sources. Other targets:
 
 | target | what it does |
 |---|---|
@@ -188,6 +205,9 @@ sources. Other targets:
 | `make eco-test` | the patched model and bench of release 1.1 (part of `make test`) |
 | `make eco-final` | release 1.1: the patched copy, its synthesis, the ECO stage, timing ECO and final stage into `build/trap_engine_eco/` |
 | `make eco-signoff` | release 1.1: the above, its views, its sign-off and the own scripts on its layout |
+| `make metal-test` | the patched model and bench of release 1.2 (part of `make test`) |
+| `make metal-final` | release 1.2: its patched copy and synthesis, the metal-only ECO stage, the frozen check on the routed database, the timing check and the final stage into `build/trap_engine_metal/` |
+| `make metal-signoff` | release 1.2: the above, its views, its sign-off and the own scripts on its layout |
 
 A stage, and each group of views, reruns only when the content of its inputs changes. `build/` can be
 a link to a cache folder; a clean checkout rebuilds everything from the
@@ -213,6 +233,6 @@ copied here.
 | `flow/` | the block's Tcl flow: library, stage scripts, design settings |
 | `signoff/` | sign-off configuration, locked limits, the project's own check scripts |
 | `doc/` | specification, interface, integration notes, design review |
-| `views/` | committed hand-off views: LEF abstract, Liberty at SS, TT and FF, pin order, bank table (release 1.0; release 1.1's in `views/release-1.1/`) |
-| `eco/` | release 1.1: patches to the RTL, model and bench, and the ECO's make rules |
+| `views/` | committed hand-off views: LEF abstract, Liberty at SS, TT and FF, pin order, bank table (release 1.0; releases 1.1 and 1.2 in `views/release-1.1/` and `views/release-1.2/`) |
+| `eco/` | releases 1.1 and 1.2: patches to the RTL, model and bench, and the ECOs' make rules |
 | `runs/` | the table of runs and their records |
