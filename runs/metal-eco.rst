@@ -41,7 +41,28 @@ or late, fall early or late, either term missing, version 0x02, bits 0 and
     fail run/test=late,poll_edges: BENCH FAIL STATUS read at edge 20586 returned 00000000,
       expected busy 1 (8 in_first transfers to edge 20583, 7 out_last transfers to edge 20584)
 
-Those scratch runs are not part of the record. ``make metal-test`` passed:
+Those scratch runs are not part of the record. The cases that the busy bit
+needs are covered by these bench runs (every read checked, ``+poll`` adding
+reads back to back from a second register master):
+
+==========================================  ======================================
+Case                                        Runs
+==========================================  ======================================
+idle after reset                            every polled run, ``regs``
+one-line strip                              ``onelines``, ``late``
+many-line strips back to back               ``settings``, ``stalls``
+gap longer than ``FLUSH_IDLE``, flush ends  ``radius0`` (limit 16), ``late``
+``FLUSH_IDLE`` of 0                         ``late``
+``out_ready`` low with the output full      ``stalls`` (``+hold_last=300``)
+framing error that closes a strip           ``framing``, ``radius0``
+reset mid-strip                             ``reset``
+beats dropped outside a strip               ``framing``
+radius-0 strip                              ``radius0``
+``STATUS`` polled through a whole strip     the eight ``+poll`` runs
+``ID`` 0x54520310                           ``regs``, the four-state run
+==========================================  ======================================
+
+``make metal-test`` passed:
 bench 15 of 15 items, coverage 100% of lines and branches, mutants 30 of
 30 and 18 of 20 in control, the same two survivors as in 1.1.
 
@@ -110,6 +131,13 @@ step patched as in 1.1::
 ``signoff run --only frozen`` on the routed database (before any timing)
 passed 19 of 19 items, with cells added 1, removed 0, resized 0, moved 0 and
 21 nets rerouted.
+
+Five masks change: M1 and V1 (the via landings on the pins that change
+nets), and M2, V2 and M3 (the new nets, the stubs and the cut branches).
+A path-by-path comparison of the 1.1 and 1.2 final DEFs finds the same 21
+nets, with 268 changed paths on M2, 83 on M3, 148 M2-M3 vias and 61 M1-M2
+vias, and nothing on V3 or above. M1 carries no new wire of its own, only
+the vias' landings, since the router's lowest signal layer is M2.
 
 Timing
 ======
