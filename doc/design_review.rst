@@ -219,7 +219,9 @@ sign-off configuration (``signoff/trap_engine_metal.toml``), the ECO stage's
 report (``flow/stages/metal_eco.tcl``) or a bench run of the 1.2 testbench.
 Every row is marked pass: its check or run was made on the 1.2 layout in
 the main build folder, where the configuration gave SIGNOFF PASS (run
-record *Release 1.2 metal-only ECO*), and passed.
+record *Release 1.2 metal-only ECO*), and passed, and again in the release
+run of commit 2418827 from an empty build folder, where all three
+configurations gave SIGNOFF PASS (run record *Release 1.2: the run*).
 
 ==== ======== ============================================ ========================================== ==================== ======
 ID   Severity Failing case                                 Fix                                        Covered by           Status
