@@ -9,7 +9,7 @@ CHECK_REPORTS ?= build/checks
 CHECK_THREADS ?= 4
 export CHECK_DB CHECK_NETLIST CHECK_SYNTH_NETLIST CHECK_SPEF CHECK_DEF CHECK_REPORTS CHECK_THREADS
 
-OWN_CHECKS := bank-table pin-order vt-share area-shape m6-budget scan-shift xprop clock-insertion
+OWN_CHECKS := bank-table pin-order vt-share area-shape m6-budget scan-shift xprop clock-insertion leakage
 CHECK_OPENROAD := openroad -no_init -no_splash -exit -threads $(CHECK_THREADS)
 
 # A crash prints no FAIL line of its own, so the exit status is reported here.
@@ -51,6 +51,12 @@ xprop:
 
 clock-insertion:
 	$(call run_check,$(CHECK_OPENROAD) signoff/checks/clock_insertion.tcl,clock_insertion)
+
+# Release 1.3 bound for CHECK_LEAKAGE_TARGET_SS_UW: half of the 849.975 uW of standard-cell leakage at SS that make leakage gave on the 1.2 layout (build/trap_engine_metal)
+LEAKAGE_TARGET_SS_UW := 424.987
+
+leakage:
+	$(call run_check,$(CHECK_OPENROAD) signoff/checks/leakage.tcl,leakage)
 
 # Bad inputs
 # Each script must also fail, with its own FAIL line, on a deliberately bad input that a generator in
@@ -95,5 +101,9 @@ own-checks-bad:
 	  CHECK_NETLIST=$$bad python3 signoff/checks/xprop.py,xprop: final netlist: a control output was unknown) \
 	$(call bad_input_check,clock-insertion,7_final.spef,python3 $(BAD_GENERATORS)/clock_insertion_slow_leaf.py,\
 	  CHECK_SPEF=$$bad $(CHECK_OPENROAD) signoff/checks/clock_insertion.tcl,clock_insertion: SS: port register .* from the mean clock arrival) \
+	$(call bad_input_check,leakage,7_final.odb,$(CHECK_OPENROAD) $(BAD_GENERATORS)/vt_share_slvt.tcl,\
+	  CHECK_DB=$$bad CHECK_LEAKAGE_TARGET_SS_UW=$(LEAKAGE_TARGET_SS_UW) $(CHECK_OPENROAD) signoff/checks/leakage.tcl,leakage: standard-cell leakage at SS is [0-9.]+ uW. above the target) \
+	$(call bad_input_check,gds-layers,7_final.gds,CHECK_GDS=build/trap_engine_metal/7_final.gds klayout -zz -r $(BAD_GENERATORS)/gds_layers_m2_move.py,\
+	  klayout -zz -rd before=build/trap_engine_metal/7_final.gds -rd after=$$bad -rd "allowed=LVT SLVT" -r signoff/checks/gds_layers.py,gds_layers: M2 \(20/0\) differs) \
 	if [ -n "$$failed" ]; then echo "FAIL own-checks-bad:$$failed"; exit 1; fi; \
 	echo "PASS own-checks-bad: every own script failed on its bad input"
