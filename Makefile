@@ -124,7 +124,7 @@ clean:
 # tests of the model and the RTL
 SIGNOFF_CONFIG := signoff/trap_engine.toml
 
-test: model-test cases-check bench eco-test metal-test
+test: model-test cases-check bench eco-test metal-test vt-test
 
 model-test:
 	python3 model/test_model.py
@@ -147,17 +147,20 @@ early: $(PLACE)
 # A release run adds SIGNOFF_FLAGS=--release.
 SIGNOFF_FLAGS ?=
 
-# Releases 1.0, 1.1 and 1.2, each with its own configuration and the own scripts on its layout
-signoff: final views eco-final eco-views metal-final metal-views
+# Releases 1.0, 1.1, 1.2 and 1.3, each with its own configuration and the own scripts on its layout
+signoff: final views eco-final eco-views metal-final metal-views vt-final vt-views
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS); status=$$?; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory eco-own-checks || status=1; \
 	signoff run $(METAL_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory metal-own-checks || status=1; \
+	signoff run $(VT_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory vt-own-checks || status=1; \
 	exit $$status
 
 include signoff/checks.mk
 include flow/views.mk
 include eco/eco.mk
 include eco/metal.mk
+include eco/vt.mk
