@@ -107,6 +107,27 @@ target passed after 429 s::
 The same script passes on the unchanged inputs, with the port registers
 within 23.8 ps of the mean at SS.
 
+Leakage and GDS layers
+======================
+
+Two scripts came with release 1.3 and the whole target ran again, on the
+release 1.0 layout (``build/trap_engine``, the main build folder's copy of
+the release 1.2 run) for every script but the GDS compare, which takes the
+1.2 GDS (``build/trap_engine_metal/7_final.gds``). The leakage script's bad
+input is the 1.0 layout with LVT cells re-mastered to SLVT until SLVT is
+40% of the cells, judged against the 1.3 target (half of 1.2's 849.975 uW
+at SS). The GDS compare's bad input moves the westmost M2 wire of the top
+cell up one 36 nm track, and only the Vt implants may differ. All ten
+scripts failed with their own lines, and the target passed after 698 s::
+
+    leakage: FAIL leakage: standard-cell leakage at SS is 1924.871 uW, above the target 424.987 uW
+    gds-layers: FAIL gds_layers: M2 (20/0) differs between build/trap_engine_metal/7_final.gds and build/checks_bad/gds-layers/7_final.gds (allowed: SLVT (97/0), LVT (98/0))
+    PASS own-checks-bad: every own script failed on its bad input
+
+The unchanged 1.0 layout, at 844.719 uW, already lies above the 1.3 target,
+so the leakage case shows the FAIL line but not that the swap to SLVT
+caused it.
+
 Not checked
 ===========
 

@@ -44,3 +44,19 @@ trap_engine_metal,setup_slack_ns,0.034971
 trap_engine_metal,synth_cells,49648
 trap_engine_metal,timed_endpoints,62472
 trap_engine_metal,wire_length_um,512356
+trap_engine_vt,bench_cycles,15901
+trap_engine_vt,bench_pixels_per_cycle,2
+trap_engine_vt,cell_area_um2,10016.8
+trap_engine_vt,cell_leakage_mw,0.0360883
+trap_engine_vt,core_area_um2,45079.5
+trap_engine_vt,die_area_um2,46494.2
+trap_engine_vt,die_aspect,1.49113
+trap_engine_vt,excepted_endpoints,0
+trap_engine_vt,exceptions,2
+trap_engine_vt,hold_slack_ns,0.004811
+trap_engine_vt,period_ns,1
+trap_engine_vt,power_mw,119.267
+trap_engine_vt,setup_slack_ns,0.037078
+trap_engine_vt,synth_cells,49648
+trap_engine_vt,timed_endpoints,62472
+trap_engine_vt,wire_length_um,512356
