@@ -271,3 +271,43 @@ M8   serious  The anchor of a stub can lie where a held    The route step moves 
               router leaves corner markers against held    with the router's checker against the
               wires, as in 1.1.                            start, patching new corner markers.
 ==== ======== ============================================ ========================================== ==================== ======
+
+Release 1.3 leakage recovery
+============================
+
+Release 1.3 swaps cells for their slower Vt twins on the routed 1.2 layout,
+keeping every cell's place and every metal mask, so that only the
+threshold-voltage implants change. Its plan was read against the
+requirements, the 1.2 records, the timing ECO's swap rules and the kit's
+Liberty. The "covered by" column names the check of the 1.3 sign-off
+configuration (``signoff/trap_engine_vt.toml``), an own script, or the
+ECO stage's report (``flow/stages/vt_eco.tcl``). A row is marked pass where
+that check was run on the 1.3 layout in the main build folder and passed
+(run record *Release 1.3 leakage recovery*). The release run of 1.3 is
+still to be made.
+
+==== ======== ============================================ ========================================== ==================== ======
+ID   Severity Failing case                                 Fix                                        Covered by           Status
+==== ======== ============================================ ========================================== ==================== ======
+V1   serious  Sign-off's ``leakage_power_mw`` is taken at  The goal bounds the standard cells alone   goals on the 1.3     pass
+              TT with the banks in it (2.578 mW of bank    (``leakage_power_mw`` less the banks'      layout, ``make
+              Liberty leakage against about 0.1 mW of      2.578 mW) at half of 1.2's same figure,    leakage`` at SS, TT
+              cells), so halving the cells moves it by     set from 1.2. The own script states the    and FF
+              about 1.5%, and a bound set from the result  cells and banks apart at every corner and
+              never judges the target.                     holds the SS figure to half of 1.2's.
+V2   serious  An RVT driver's transition at SS is about a  A slew and capacitance guard at every      electrical on the    pass
+              fifth longer than its LVT twin's, slack      corner after each batch, the scan enable   1.3 layout, the
+              order takes heavily loaded slack-rich nets   tree included. A swap behind a violation   stage's logic
+              first, and the scan enable tree has no       is undone (``_58190_``, 348.7 ps against   session
+              timed path in func.                          320 ps at SS).
+V3   serious  Register swaps lower the clock pins' load,   Each register batch is swapped before the  slack (hold) and     pass
+              which moves the leaves and can change the    constraints are read, and judged there and clock_insertion on
+              register that the port budgets refer to, so  in a fresh shift session. Fresh func and   the 1.3 layout
+              the stage would judge the old reference and  shift sessions then judge the whole until
+              sign-off the new one.                        a pair undoes nothing.
+V4   serious  An RVT flop needs 3 to 5 ps more D hold at   Hold and setup are judged at SS, TT and FF slack at SS, TT and   pass
+              TT than at FF, and SE pins are timed only in after every batch, and a shift session     FF in both modes on
+              shift, so a check at SS and FF alone passes  undoes swaps on failing paths before the   the 1.3 layout
+              swaps that the final check fails hours into  last func check.
+              a release run.
+==== ======== ============================================ ========================================== ==================== ======

@@ -262,8 +262,10 @@ The 1.2 views are in ``views/release-1.2/``. The LEF abstract and the pin
 file are byte for byte those of 1.1, because the abstract blocks every used
 layer over the whole outline and no pin moved. The Liberty models at SS, TT
 and FF were rebuilt from the 1.2 layout. 532 of their 6,016 lines differ
-from 1.1, each by at most 0.05 ps (SS). Where the differences come from
-was not traced. The
+from 1.1, each by at most 0.05 ps (SS). They come from the ECO's new M2
+and M3 wires, which change the extracted coupling of untouched nets they
+cross, clock nets among them, and so move the clock at the port registers
+by up to 16 fs (run record *Release 1.2 metal-only ECO*). The
 bank table is rebuilt and differs from 1.1 by 0.1 ps in one figure. The GDS,
 netlist, SPEF and SDC of 1.2 are built into ``build/trap_engine_metal/views/``.
 
@@ -316,6 +318,60 @@ keeps 5 (its ``NAND2x1``, ``XNOR2x2``, ``HB2xp67``, ``TIEHIx1`` and one
 10's ``NAND2x1`` reaches its tie net over M4, so a fix that takes it changes
 M4 as well. The ECO stage's report lists the spares left per group
 (``build/trap_engine_metal/reports/metal_eco_patch.rpt``).
+
+Release 1.3
+===========
+
+Release 1.3 recovers leakage on the routed 1.2 layout by Vt swaps: 47,723
+cells took their RVT twin (13,837 registers and 33,886 logic cells, 43 of
+them SLVT), of the same size and pins. No cell moved and no wire changed.
+Only the LVT and SLVT implant masks differ from 1.2, and the function, the
+register map, ``ID`` (version 0x03) and the pins are those of 1.2.
+
+Standard-cell leakage from the project's own script, with default state
+probabilities, against 1.2 (uW):
+
+======  ========  ========
+Corner  1.2       1.3
+======  ========  ========
+SS      849.975   293.429
+TT      87.564    28.421
+FF      47.650    16.758
+======  ========  ========
+
+The banks add 20 x 128.9 uW from their typical view at every corner, an
+estimate that 1.3 does not change. The clock network keeps its LVT cells,
+so clock power and insertion are those of 1.2.
+
+The 1.3 views are in ``views/release-1.3/``. The LEF abstract and the pin
+file are byte for byte those of 1.2. The Liberty models at SS, TT and FF
+were rebuilt. The port registers and buffers are now mostly RVT, so the
+inputs' setup and the outputs' clock-to-output grew and the inputs' hold
+fell. The largest changes at the smallest load of each table (ps):
+
+====================================  ==============  ==============  ==============
+Arcs                                  SS              TT              FF
+====================================  ==============  ==============  ==============
+input setup (``in_*``, ``reg_*``)     +6 to +76       +4 to +43       +4 to +25
+input setup (``scan_in``, ``rst_n``)  +11 to +54      +8 to +34       +5 to +20
+input hold, all inputs                -1.6 to -70     -4 to -39       -3 to -24
+clock to ``out_*``, ``in_ready``      +14 to +60      +8 to +34       +4 to +19
+clock to ``reg_ack``, ``reg_rdata``   +40 to +51      +22 to +29      +13 to +16
+clock to ``scan_out``                 +31 to +98      +17 to +55      +10 to +32
+output transition                     up to +4.4      up to +2.2      up to +1.0
+====================================  ==============  ==============  ==============
+
+Every arc stays within the port budgets of *Trapping engine interface*
+(section "Ports", the budget column), which sign-off checks on the layout. A parent that
+closed timing on the 1.2 models must time again with these. The bank table
+was rebuilt: its worst figure is now +221.4 ps (bank D0 address,
+at 5 cycles) against +370.4 ps in 1.2. The GDS, netlist, SPEF and SDC of
+1.3 are built into ``build/trap_engine_vt/views/``. The hold margins inside
+the block at FF grew from about +1.2 ps to several picoseconds, because the
+worst 1.2 hold paths now start at RVT registers.
+
+The 1.1 spares and version ties were left LVT, so a later metal-only fix
+finds the cells it was planned with.
 
 Rebuilding the views
 ====================
