@@ -16,6 +16,9 @@ VT_CONFIG := signoff/trap_engine_vt.toml
 VT_STAGE := $(FLOW_DIR)/stages/vt_eco.tcl $(FLOW_DIR)/$(DESIGN)/vt_eco.tcl $(FLOW_DIR)/$(DESIGN)/eco.tcl \
   $(LIBRARY) $(SETUP) constraints/func.sdc constraints/shift.sdc
 
+# The 1.2 final stage writes the start's database and parasitics beside its GDS.
+$(VT_START) $(VT_SPEF): $(METAL_DIR)/7_final.gds
+
 $(VT_HASH)/%.sha256: FORCE
 	@$(FLOW_DIR)/lib/stage_hash.sh $@ $(filter-out FORCE,$^)
 
