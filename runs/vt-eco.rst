@@ -265,6 +265,12 @@ passed on the 1.3 layout (``make vt-own-checks``)::
     PASS clock_insertion: every register and bank clocked at SS, TT and FF, port registers within 22.9 ps of the mean (30 ps allowed)
     PASS leakage: standard cells 293.429 uW at SS, 28.421 uW at TT, 16.758 uW at FF (within the target 424.987 uW at SS), banks 2578.000 uW at every corner, setup at SS timed on 31236 func and 31236 shift endpoints
     PASS gds_layers: 43 layers compared, differing only on allowed SLVT (97/0), LVT (98/0)
+    PASS scan_shift: 16 chains of 918 to 919 flops, 14689 flops, every pattern bit at scan_out after exactly the chain's length
+    PASS xprop: no control output unknown from edge m+2 on, on both netlists
+
+The four-state run read ``ID`` as 0x54520310 on both the 1.2 synthesized
+netlist and the 1.3 final netlist. Sign-off's gate-level simulation passed
+24 of 24 runs on the 1.3 final netlist.
 
 The 1.3 views were copied to ``views/release-1.3/``. The LEF abstract and
 the pin file are byte for byte those of 1.2. In the Liberty models the
