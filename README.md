@@ -272,9 +272,9 @@ coverage and mutants), for release 1.0, then for the patched release 1.1
 sources, and then for the patched release 1.2 sources, and the 1.3
 configuration's lock check, which compares the locked bench and limits.
 `.ci/run` passed on
-a clean clone of commit 2418827 with an empty HOME (3 passed, 0 failed:
-`make test` 499 s, flow through placement 319 s, early sign-off 54 s, at
-`THREADS=6`). Other targets:
+a clean clone of commit 850cad4 with an empty HOME (3 passed, 0 failed:
+`make test` 581 s, flow through placement 390 s, early sign-off 54 s, at
+`THREADS=6`). The later commits up to this README's change only records. Other targets:
 
 | target | what it does |
 |---|---|
