@@ -279,6 +279,12 @@ clock to output up to +98 ps on ``scan_out`` and input setup up to +76 ps,
 at the smallest load), and the writer added a second table template equal
 to the first for two ``scan_out`` pins.
 
+A fourth run with ``--release``, whose bars leave nothing open, gave
+SIGNOFF PASS with 31 checks passed as well. ``make own-checks``,
+``make eco-own-checks`` and ``make metal-own-checks`` then passed on the
+1.0, 1.1 and 1.2 layouts of the main build with the leakage script among
+the own scripts, so every own script passes on all four layouts.
+
 Repeat
 ======
 

@@ -46,7 +46,8 @@ The figures come from the main build folder on the tree of commit d8e2224,
 where the first sign-off run of 1.3 passed every check but `record`, which
 had no 1.3 rows yet. `signoff run --record` wrote them, and the next run
 gave **SIGNOFF PASS** with 31 checks passed, `frozen`, `goals`, `record`
-and `rebuilt` among them. Run record: [vt-eco](runs/vt-eco.rst).
+and `rebuilt` among them, again with `--release`. Every own script passed
+on all four layouts. Run record: [vt-eco](runs/vt-eco.rst).
 
 | 1.3 against 1.2 | 1.2 | 1.3 |
 |---|---|---|
