@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Generator of the bench cases in tests/cases/, driven by the reference model."""
+"""Generator of the bench cases, driven by the reference model."""
 
 import argparse
 import filecmp
@@ -11,9 +11,8 @@ from pathlib import Path
 import trap_model as model
 from trap_model import (BAND, FLUSH_IDLE, ID, INTENSITY, LINE_BEATS, LINE_PIXELS, RADIUS, READ,
                         STATUS, THRESHOLD, WEIGHTS, WRITE, WRITE_AFTER_TRANSFER,
-                        WRITE_AT_TRANSFER, Beat, Operation)
+                        WRITE_AT_TRANSFER, WRITE_NEXT_EDGE, Beat, Operation)
 
-CASES_DIRECTORY = Path(__file__).resolve().parent.parent / "tests" / "cases"
 REGISTERS = (ID, STATUS, WEIGHTS, THRESHOLD, BAND, INTENSITY, RADIUS, FLUSH_IDLE)
 STATUS_MARGIN = 128
 
@@ -212,6 +211,12 @@ def border_chain(rng, palette, settings):
     return None
 
 
+def randomise_last_word(rng, line):
+    for x in range(LINE_PIXELS - 8, LINE_PIXELS - 4):
+        top = 64 if x == LINE_PIXELS - 8 else rng.choice((64, 256))
+        line[x] = tuple(rng.randrange(top) for _ in range(4))
+
+
 def make_image(rng, height, settings):
     palette = make_palette(rng)
     stripes = make_stripes(rng, palette)
@@ -236,9 +241,7 @@ def make_image(rng, height, settings):
             light, dark, darkest = chain
             line[0:4] = [darkest, dark, light, light]
             line[LINE_PIXELS - 4:] = [light, light, dark, darkest]
-        for x in range(LINE_PIXELS - 8, LINE_PIXELS - 4):
-            top = 64 if x == LINE_PIXELS - 8 else rng.choice((64, 256))
-            line[x] = tuple(rng.randrange(top) for _ in range(4))
+        randomise_last_word(rng, line)
     return lines
 
 
@@ -259,6 +262,8 @@ class Case:
         self.pending_reset = False
         self.checked_strips = set()
         self.saturating_strips = set()
+        self.trapping = {}
+        self.differing_strips = []
 
     # register port
     def operation(self, kind, address, data=0):
@@ -278,6 +283,9 @@ class Case:
 
     def write_after_transfer(self, address, data):
         self.operation(WRITE_AFTER_TRANSFER, address, data)
+
+    def write_next_edge(self, address, data):
+        self.operation(WRITE_NEXT_EDGE, address, data)
 
     def program(self, kind=WRITE, weights=None, threshold=None, band=None, intensity=None,
                 radius=None):
@@ -348,6 +356,18 @@ def check_status_margin(case, result):
         assert later >= STATUS_MARGIN, f"{case.name}: STATUS access at beat {operation.beat} too close to an error"
 
 
+def check_status_alongside(case):
+    """The bench runs the operations at a reset beat with in_first alongside that beat when all of
+    them are reads, so busy there depends on the order of the reads."""
+    for operation in case.operations:
+        if operation.address != STATUS or operation.kind != READ or operation.beat == len(case.beats):
+            continue
+        beat = case.beats[operation.beat]
+        if beat.reset and beat.first and not beat.last:
+            assert any(other.kind != READ for other in case.operations if other.beat == operation.beat), \
+                f"{case.name}: STATUS read alongside the in_first beat {operation.beat} after a reset"
+
+
 def vertical_edges(strip, y):
     """Pixels of line y that take colour from a neighbour on another line."""
     height = len(strip.pixels)
@@ -399,10 +419,35 @@ def check_trapping(case, result):
                        for pixel, spread in zip(pixels, spreads) for c in range(4)), f"{where} has no full spread"
 
 
+def changed_pixels(strip, columns=LINE_PIXELS):
+    return {(y, x) for y, (pixels, output) in enumerate(zip(strip.pixels, strip.output))
+            for x in range(columns) if pixels[x] != output[x]}
+
+
+def check_switching(case, result):
+    """Strips with trapping on change pixels, and strips with it off return every pixel as it came in,
+    though their spread would change some."""
+    strips = {strip.first_beat: strip for strip in result.strips}
+    for first_beat, trapping in case.trapping.items():
+        strip = strips[first_beat]
+        where = f"{case.name}: strip at beat {first_beat}"
+        assert strip.spread != strip.pixels, f"{where} has nothing to trap"
+        assert bool(changed_pixels(strip)) == trapping, f"{where} should {'' if trapping else 'not '}trap"
+
+    # The last word of each copy of a page differs, so the columns near it are left out.
+    for smaller, larger in case.differing_strips:
+        columns = LINE_PIXELS - 16
+        inner = changed_pixels(strips[smaller], columns)
+        outer = changed_pixels(strips[larger], columns)
+        assert inner < outer, f"{case.name}: strip at beat {larger} does not trap more than the one at {smaller}"
+
+
 def finish(case):
     result = model.run_case(case.beats, case.operations)
     check_status_margin(case, result)
+    check_status_alongside(case)
     check_trapping(case, result)
+    check_switching(case, result)
     reads = iter(result.reads)
     operations = [Operation(op.beat, op.kind, op.address, next(reads)) if op.kind == READ else op
                   for op in case.operations]
@@ -444,12 +489,99 @@ def stalls():
 def radius1():
     case = Case("radius1", 103)
     case.program(radius=1, threshold=20, band=12)
-    case.strip(3)
-    case.program(radius=0, threshold=48, band=0, intensity=160, weights=(0x70, 0x40, 0x18, 0xF0))
+    case.strip(3, during={2: lambda: case.read(STATUS)})
+    case.program(radius=1, threshold=48, band=0, intensity=160, weights=(0x70, 0x40, 0x18, 0xF0))
     case.strip(1)
     case.program(radius=1, threshold=8, band=40, intensity=256, weights=(0x50, 0x60, 0x20, 0xFF))
     case.strip(2)
     case.read(RADIUS)
+    return case
+
+
+def radius0():
+    """RADIUS 0 turns trapping off for the strips that sample it, and 1 or 2 turn it on again."""
+    case = Case("radius0", 111)
+
+    def strip(height, trapping, **options):
+        case.trapping[len(case.beats)] = trapping
+        case.strip(height, **options)
+
+    # one page of edges at radius 1, 2 and 0, each copy with its own last word
+    lines = case.image(3)
+    pages = []
+    for radius in (1, 2, 0):
+        case.write(RADIUS, radius)
+        case.read(RADIUS)
+        page = [list(line) for line in lines]
+        for line in page:
+            randomise_last_word(case.rng, line)
+        pages.append(len(case.beats))
+        case.checked_strips.add(len(case.beats))
+        case.trapping[len(case.beats)] = radius != 0
+        case.send(page)
+    case.differing_strips.append((pages[0], pages[1]))
+    case.read(INTENSITY)
+
+    # back-to-back one-line strips
+    sequence = (0, 2, 0, 1, 0)
+    for number, radius in enumerate(sequence):
+        during = {}
+        if number + 1 < len(sequence):
+            during[600] = lambda value=sequence[number + 1]: case.write(RADIUS, value)
+        strip(1, radius != 0, during=during)
+
+    # writes acknowledged at the in_first transfer and one edge after it
+    case.write(RADIUS, 2)
+    case.write_at_transfer(RADIUS, 0)
+    strip(1, False)
+    case.write_next_edge(RADIUS, 2)
+    strip(1, False)
+    case.write_next_edge(RADIUS, 0)
+    strip(1, True)
+    strip(1, False)
+    case.write_at_transfer(RADIUS, 1)
+    strip(1, True)
+    case.read(RADIUS)
+
+    # One-beat strips closed by framing errors fill the four settings entries and the staging
+    # register, so in_ready stays low while the writes for the next strips are made.
+    for radius in (2, 0, 0, 1, 0, 2, 0):
+        case.write(RADIUS, radius)
+        pair = edge_pair(case.rng, case.registers.settings(), None, None, None)
+        assert pair is not None
+        case.trapping[len(case.beats)] = radius != 0
+        case.beat(model.pixels_beat(*pair), first=True, last=True)
+    case.read(RADIUS)
+
+    # strips with trapping off and on closed by in_last on column 500 and in_first on column 200
+    case.write(RADIUS, 0)
+    case.trapping[len(case.beats)] = False
+    case.send(case.image(2), stop=LINE_BEATS + 501, during={300: lambda: case.write(RADIUS, 2)})
+    case.dropped(12, last_at=5)
+    case.trapping[len(case.beats)] = True
+    case.send(case.image(2), stop=LINE_BEATS + 200, last=False,
+              during={400: lambda: case.write(RADIUS, 0)})
+    strip(2, False, during={300: lambda: case.write(RADIUS, 1)})
+
+    # a flush after strips with trapping on and off, with the next in_first offered during it
+    case.write(FLUSH_IDLE, 16)
+    strip(1, True)
+    case.idle(300)
+    case.write(RADIUS, 0)
+    strip(2, False)
+    case.idle(300)
+    case.write(RADIUS, 2)
+    strip(1, True)
+
+    # reset returns a stored 0 to 2, once the output has drained
+    case.write(RADIUS, 0)
+    strip(1, False)
+    case.idle(4000)
+    case.reset()
+    case.read(RADIUS)
+    strip(1, True)
+    case.read(RADIUS)
+    case.read(STATUS)
     return case
 
 
@@ -511,6 +643,12 @@ def late():
     case.strip(2, delay=1100, during={500: lambda: case.write(FLUSH_IDLE, 16)})
     case.strip(1, delay=300)
     case.read(FLUSH_IDLE)
+
+    # One-line strips that each find the block idle. The gaps step by one cycle, so that a STATUS
+    # poll every four cycles meets busy's rise and fall at every phase.
+    case.write(FLUSH_IDLE, 0)
+    for gap in range(2400, 2404):
+        case.strip(1, delay=gap)
     return case
 
 
@@ -542,12 +680,11 @@ def reset():
     # reset during the strip's flush wait, on the next strip's in_first beat
     case.idle(30)
     case.reset()
-    case.read(STATUS)
     case.read(INTENSITY)
     case.read(THRESHOLD)
     lines = case.image(3)
     cut = 2 * LINE_BEATS + 300
-    case.send(lines, stop=cut, last=False)
+    case.send(lines, stop=cut, last=False, during={2: lambda: case.read(STATUS)})
 
     # reset early in a line with output in flight; source resumes and starts a new strip mid-line
     case.reset()
@@ -624,7 +761,8 @@ def regs():
     case.read_all()
 
     # stored values of out-of-range writes seen in the pixels
-    case.program(weights=(0x50, 0x60, 0x20, 0xFF), threshold=0x20, band=0x10, intensity=300, radius=0)
+    case.program(weights=(0x50, 0x60, 0x20, 0xFF), threshold=0x20, band=0x10, intensity=300,
+                 radius=0xFFFF_FFFD)
     case.write(FLUSH_IDLE, 0)
     case.saturating_strips.add(len(case.beats))
     case.strip(1, during={400: lambda: case.program(intensity=0x0001_0080, radius=3, threshold=0x1_0018)})
@@ -663,7 +801,7 @@ def snapshot():
     return case
 
 
-CASES = [workload, stalls, radius1, settings, onelines, late, reset, framing, regs, snapshot]
+CASES = [workload, stalls, radius1, radius0, settings, onelines, late, reset, framing, regs, snapshot]
 
 
 def generate(directory):
@@ -695,16 +833,18 @@ def check(directory):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--cases", type=Path, required=True,
+                        help="folder of the cases: the bench's patched copy, build/bench/tests/cases")
     parser.add_argument("--check", action="store_true",
-                        help="regenerate into a scratch folder and compare with tests/cases")
+                        help="regenerate into a scratch folder and compare with the folder")
     arguments = parser.parse_args()
     if arguments.check:
-        if not check(CASES_DIRECTORY):
-            print("tests/cases differs from model/gen_cases.py")
+        if not check(arguments.cases):
+            print(f"{arguments.cases} differs from model/gen_cases.py")
             return 1
-        print("tests/cases matches model/gen_cases.py")
+        print(f"{arguments.cases} matches model/gen_cases.py")
         return 0
-    generate(CASES_DIRECTORY)
+    generate(arguments.cases)
     return 0
 
 

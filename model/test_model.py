@@ -4,8 +4,9 @@ import sys
 import traceback
 
 import trap_model as model
-from trap_model import (BAND, INTENSITY, LINE_BEATS, RADIUS, READ, STATUS, WRITE, Beat,
-                        Operation, OutputBeat)
+from trap_model import (BAND, ID, INTENSITY, LINE_BEATS, RADIUS, READ, STATUS, WRITE,
+                        WRITE_AFTER_TRANSFER, WRITE_AT_TRANSFER, WRITE_NEXT_EDGE, Beat, Operation,
+                        OutputBeat)
 
 DEFAULT_WEIGHTS = (0x50, 0x60, 0x20, 0xFF)
 
@@ -58,9 +59,84 @@ def test_intensity_saturation():
 def test_radius_mapping():
     registers = model.RegisterFile()
     assert registers.read(RADIUS) == 2
-    for written, stored in ((0, 1), (1, 1), (2, 2), (3, 2), (0xFFFF_FFFC, 1), (7, 2)):
+    for written, stored in ((0, 0), (1, 1), (2, 2), (3, 2), (0xFFFF_FFFC, 0), (0xFFFF_FFFD, 1), (7, 2)):
         registers.write(RADIUS, written)
         assert registers.read(RADIUS) == stored
+    registers.write(RADIUS, 0)
+    registers.reset()
+    assert registers.read(RADIUS) == 2
+
+
+def test_identification():
+    assert model.RegisterFile().read(ID) == 0x5452_0310
+    assert model.RegisterFile(12).read(ID) == 0x5452_030C
+
+
+def test_busy():
+    # a strip with a stray in_last, a good one-line strip, dropped beats, and a reset
+    stray = [Beat(0, first=True)] + [Beat(0)] * 9 + [Beat(0, last=True)]
+    beats = stray + one_line({}) + [Beat(0)] * 3 + [Beat(0, reset=True)] + [Beat(0)]
+    second = len(stray)
+    reset = len(beats) - 2
+
+    def status_read(beat):
+        return model.run_case(beats, [Operation(beat, READ, STATUS)]).reads[0]
+
+    assert status_read(0) == 0
+    assert status_read(2) == 2
+    assert status_read(second + 2) == 3
+    assert status_read(second + LINE_BEATS - 1) == 3
+    assert status_read(reset) == 0
+    assert status_read(reset + 1) == 0
+    assert model.run_case(beats[:reset], [Operation(reset, READ, STATUS)]).reads == [1]
+
+    # the lag after an in_first transfer, and a closed strip's output, are cycle timing
+    for beat in (1, second, second + 1, reset - 1):
+        try:
+            status_read(beat)
+        except ValueError:
+            continue
+        raise AssertionError(f"STATUS read at beat {beat} was predicted")
+
+
+def test_radius_off():
+    # The single edge of test_single_edge, and a neighbour two columns away that only radius 2
+    # reaches: (0, 200, 0, 0) at 300 and (180, 0, 0, 0) at 302, paper at 301.
+    centre, neighbour = (0, 200, 0, 0), (180, 0, 0, 0)
+    beats = one_line({100: centre, 101: neighbour, 300: centre, 302: neighbour})
+    near = model.pixels_beat((180, 200, 0, 0), neighbour)
+    far = model.pixels_beat((180, 200, 0, 0), (0, 0, 0, 0))
+
+    for radius, expected_near, expected_far in ((2, near, far), (1, near, beats[150].data),
+                                                (0, beats[50].data, beats[150].data)):
+        operations = [Operation(0, WRITE, RADIUS, radius), Operation(LINE_BEATS, READ, INTENSITY),
+                      Operation(LINE_BEATS, READ, RADIUS)]
+        result = model.run_case(beats, operations)
+        assert result.output[50].data == expected_near
+        assert result.output[150].data == expected_far
+        assert result.reads == [256, radius]
+    assert all(out.data == beat.data for out, beat in zip(result.output, beats))
+    assert result.output[0].first and result.output[-1].last
+
+
+def test_radius_sampled_at_transfer():
+    # Three one-line strips with the edge of test_single_edge. A write at the in_first transfer
+    # applies to its strip, and one an edge later or after it applies to the next.
+    line = one_line({100: (0, 200, 0, 0), 101: (180, 0, 0, 0)})
+    beats = line * 3
+    trapped = model.pixels_beat((180, 200, 0, 0), (180, 0, 0, 0))
+    cases = (
+        ([Operation(0, WRITE_AT_TRANSFER, RADIUS, 0)], (False, False, False)),
+        ([Operation(0, WRITE_NEXT_EDGE, RADIUS, 0)], (True, False, False)),
+        ([Operation(0, WRITE_AFTER_TRANSFER, RADIUS, 0)], (True, False, False)),
+        ([Operation(0, WRITE, RADIUS, 0), Operation(LINE_BEATS, WRITE_NEXT_EDGE, RADIUS, 1)],
+         (False, False, True)),
+        ([Operation(0, WRITE, RADIUS, 0), Operation(LINE_BEATS, WRITE_AT_TRANSFER, RADIUS, 3)],
+         (False, True, True)),
+    )
+    for operations, trapping in cases:
+        output = model.run_case(beats, operations).output
+        assert [output[strip * LINE_BEATS + 50].data == trapped for strip in range(3)] == list(trapping)
 
 
 def test_neighbour_order():

@@ -1,6 +1,7 @@
 """Reference model of the trapping engine as seen at its pixel and register ports.
 
-Whole strips are computed functionally, without cycle timing."""
+Whole strips are computed functionally, without cycle timing. Operations listed after the last
+beat run once the last output beat has left."""
 
 import sys
 from dataclasses import dataclass, field
@@ -22,13 +23,15 @@ FLUSH_IDLE = 0x1C
 
 # NEIGHBORS of the built block
 NEIGHBORS = 16
-ID_BASE = 0x5452_0100
+ID_BASE = 0x5452_0300
 
 # register operations in reg.hex
 WRITE = 1
 READ = 2
 WRITE_AT_TRANSFER = 3
 WRITE_AFTER_TRANSFER = 4
+WRITE_NEXT_EDGE = 5
+AFTER_TRANSFER = (WRITE_AFTER_TRANSFER, WRITE_NEXT_EDGE)
 
 
 @dataclass(frozen=True)
@@ -117,7 +120,7 @@ class RegisterFile:
         elif address == INTENSITY:
             self.intensity = min(data & 0xFFFF, 256)
         elif address == RADIUS:
-            self.radius = 1 if data & 0x3 < 2 else 2
+            self.radius = min(data & 0x3, 2)
         elif address == FLUSH_IDLE:
             self.flush_idle = data & 0xFFFF
 
@@ -138,6 +141,10 @@ class RegisterFile:
         self.status = 1
 
     def settings(self):
+        # A stored radius of 0 turns trapping off by sampling an intensity of 0. The strip's
+        # token carries radius 1 then, which changes no output pixel.
+        if self.radius == 0:
+            return Settings(unpack_pixel(self.weights), self.threshold, self.band, 0, 1)
         return Settings(unpack_pixel(self.weights), self.threshold, self.band,
                         self.intensity, self.radius)
 
@@ -214,6 +221,7 @@ class Strip:
     cut: bool = False
     pixels: list = None
     spread: list = None
+    output: list = None
 
     @property
     def column(self):
@@ -232,8 +240,8 @@ class Strip:
             for data in beats[start:start + LINE_BEATS]:
                 line.extend(beat_pixels(data))
             self.pixels.append(line)
-        self.spread, output = trap_lines(self.pixels, self.settings, neighbors)
-        return [pixels_beat(line[x], line[x + 1]) for line in output for x in range(0, LINE_PIXELS, 2)]
+        self.spread, self.output = trap_lines(self.pixels, self.settings, neighbors)
+        return [pixels_beat(line[x], line[x + 1]) for line in self.output for x in range(0, LINE_PIXELS, 2)]
 
 
 class Ingest:
@@ -245,6 +253,7 @@ class Ingest:
         self.output = []
         self.framing_errors = []
         self.in_strip = []
+        self.output_owed = False
 
     def take(self, index, beat):
         if beat.first:
@@ -269,7 +278,18 @@ class Ingest:
         self.registers.flag_framing_error()
         self.framing_errors.append(index)
 
+    def busy(self):
+        """STATUS[1] before the next beat, or None where cycle timing decides it.
+
+        busy rises two edges after the in_first transfer, so a read between a strip's first and
+        second beat can see either value. Once a strip has closed, its output leaves at a time that
+        depends on the sink, the flush and the next strip."""
+        if self.strip is not None:
+            return True if len(self.strip.beats) > 1 else None
+        return None if self.output_owed else False
+
     def close(self):
+        self.output_owed = True
         data = self.strip.trap(self.neighbors)
         last = len(data) - 1
         self.output.extend(OutputBeat(word, i == 0, i == last) for i, word in enumerate(data))
@@ -285,6 +305,7 @@ class Ingest:
             self.output.extend(OutputBeat(word, i == 0, False) for i, word in enumerate(data[:sent]))
             self.strips.append(self.strip)
             self.strip = None
+        self.output_owed = False
         self.output.append(RESET_MARKER)
 
 
@@ -302,17 +323,17 @@ def check_operations(beats, operations):
     for operation in operations:
         if not 0 <= operation.beat <= len(beats):
             raise ValueError(f"operation at beat {operation.beat} outside the stream")
-        if operation.kind not in (WRITE, READ, WRITE_AT_TRANSFER, WRITE_AFTER_TRANSFER):
+        if operation.kind not in (WRITE, READ, WRITE_AT_TRANSFER) + AFTER_TRANSFER:
             raise ValueError(f"unknown operation {operation.kind}")
-        if operation.kind in (WRITE_AT_TRANSFER, WRITE_AFTER_TRANSFER):
+        if operation.kind in (WRITE_AT_TRANSFER,) + AFTER_TRANSFER:
             if operation.beat == len(beats) or not beats[operation.beat].first:
                 raise ValueError(f"operation {operation.kind} at beat {operation.beat} needs an in_first beat")
         if previous is not None:
             if operation.beat < previous.beat:
                 raise ValueError("operations out of beat order")
-            if (operation.beat == previous.beat and previous.kind == WRITE_AFTER_TRANSFER
+            if (operation.beat == previous.beat and previous.kind in (WRITE_AT_TRANSFER,) + AFTER_TRANSFER
                     and operation.kind != WRITE_AFTER_TRANSFER):
-                raise ValueError(f"operation before beat {operation.beat} listed after its transfer")
+                raise ValueError(f"operation before beat {operation.beat} listed after a write at its transfer")
         previous = operation
 
 
@@ -325,7 +346,13 @@ def run_case(beats, operations, neighbors=NEIGHBORS):
 
     def perform(operation):
         if operation.kind == READ:
-            reads.append(registers.read(operation.address))
+            value = registers.read(operation.address)
+            if operation.address == STATUS:
+                busy = ingest.busy()
+                if busy is None:
+                    raise ValueError(f"STATUS read at beat {operation.beat}: busy depends on cycle timing there")
+                value |= int(busy) << 1
+            reads.append(value)
         else:
             registers.write(operation.address, operation.data)
 
@@ -334,11 +361,12 @@ def run_case(beats, operations, neighbors=NEIGHBORS):
         if beat.reset:
             ingest.reset()
             registers.reset()
-        while pending and pending[0].beat == index and pending[0].kind != WRITE_AFTER_TRANSFER:
+        while pending and pending[0].beat == index and pending[0].kind not in AFTER_TRANSFER:
             perform(pending.pop(0))
         ingest.take(index, beat)
         while pending and pending[0].beat == index:
             perform(pending.pop(0))
+    ingest.output_owed = False
     for operation in pending:
         perform(operation)
 

@@ -20,6 +20,7 @@ module ingest #(
   input  logic [7:0]  band,
   input  logic [8:0]  intensity,
   input  logic        radius2,
+  input  logic        radius_off,
   output logic        framing_error,
   output logic        settings_valid,
   output logic [25:0] settings_value,
@@ -206,8 +207,13 @@ module ingest #(
     .gated_clk (staging_clk)
   );
 
+  // A strip with trapping off takes an intensity of 0, which returns every pixel unchanged.
+  logic [8:0] settings_intensity;
+
+  assign settings_intensity = radius_off ? 9'd0 : intensity;
+
   always_ff @(posedge staging_clk) begin
-    settings_value <= {radius2, intensity, band, threshold};
+    settings_value <= {radius2, settings_intensity, band, threshold};
   end
 
   always_ff @(posedge clk) begin

@@ -43,7 +43,8 @@ module line_sequencer #(
   output logic        token_radius2,
   output logic [8:0]  token_intensity,
   output logic        token_first,
-  output logic        token_last
+  output logic        token_last,
+  output logic        busy
 );
 
   localparam int CREDIT_BITS = $clog2(OUT_DEPTH + 1);
@@ -288,6 +289,10 @@ module line_sequencer #(
       credits <= credits + CREDIT_BITS'(credit_return) - CREDIT_BITS'(token_emit);
     end
   end
+
+  // Busy while a strip's settings wait in the queue or its output beats still
+  // hold credits, that is from two edges after in_first to one after out_last.
+  assign busy = (queue_count != 3'd0) || (credits < CREDIT_BITS'(OUT_DEPTH));
 
   // frame phase
   logic [1:0] phase;

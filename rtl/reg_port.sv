@@ -16,11 +16,13 @@ module reg_port #(
   output logic        reg_ack,
   output logic [31:0] reg_rdata,
   input  logic        framing_error,
+  input  logic        busy,
   output logic [31:0] weights,
   output logic [7:0]  threshold,
   output logic [7:0]  band,
   output logic [8:0]  intensity,
   output logic        radius2,
+  output logic        radius_off,
   output logic [15:0] flush_idle
 );
 
@@ -41,7 +43,7 @@ module reg_port #(
   localparam logic [8:0]  RESET_INTENSITY  = 9'd256;
   localparam logic [15:0] RESET_FLUSH_IDLE = 16'd1024;
 
-  localparam logic [31:0] IDENTIFICATION = {16'h5452, 8'h01, 8'(NEIGHBORS)};
+  localparam logic [7:0]  VERSION = 8'h03;
 
   // pin registers
   logic        request;
@@ -176,6 +178,26 @@ module reg_port #(
     end
   end
 
+  // a written 0 turns trapping off
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      radius_off <= 1'b0;
+    end else if (write_access && (address == ADDRESS_RADIUS)) begin
+      radius_off <= (write_data[1:0] == 2'd0);
+    end
+  end
+
+  // Each version bit is a tie cell of its own, so that a metal change can re-strap it.
+  logic [7:0] version;
+
+  for (genvar i = 0; i < 8; i++) begin : g_version
+    version_tie #(
+      .VALUE (VERSION[i])
+    ) u_version_tie (
+      .value (version[i])
+    );
+  end
+
   // A framing error in the cycle of a clearing write keeps the bit set,
   // so that no error is lost.
   always_ff @(posedge clk) begin
@@ -196,13 +218,13 @@ module reg_port #(
 
   always_comb begin
     case (address)
-      ADDRESS_ID:         read_value = IDENTIFICATION;
-      ADDRESS_STATUS:     read_value = {31'b0, status};
+      ADDRESS_ID:         read_value = {16'h5452, version, 8'(NEIGHBORS)};
+      ADDRESS_STATUS:     read_value = {30'b0, busy, status};
       ADDRESS_WEIGHTS:    read_value = weights;
       ADDRESS_THRESHOLD:  read_value = {24'b0, threshold};
       ADDRESS_BAND:       read_value = {24'b0, band};
       ADDRESS_INTENSITY:  read_value = {23'b0, intensity};
-      ADDRESS_RADIUS:     read_value = {30'b0, radius2, !radius2};
+      ADDRESS_RADIUS:     read_value = {30'b0, radius2, !radius2 && !radius_off};
       ADDRESS_FLUSH_IDLE: read_value = {16'b0, flush_idle_stored};
       default:            read_value = 32'b0;
     endcase

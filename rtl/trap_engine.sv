@@ -41,11 +41,13 @@ module trap_engine #(
 
   // registers
   logic        framing_error;
+  logic        busy;
   logic [31:0] weights;
   logic [7:0]  threshold;
   logic [7:0]  band;
   logic [8:0]  intensity;
   logic        radius2;
+  logic        radius_off;
   logic [15:0] flush_idle;
 
   reg_port #(
@@ -61,11 +63,13 @@ module trap_engine #(
     .reg_ack       (reg_ack),
     .reg_rdata     (reg_rdata),
     .framing_error (framing_error),
+    .busy          (busy),
     .weights       (weights),
     .threshold     (threshold),
     .band          (band),
     .intensity     (intensity),
     .radius2       (radius2),
+    .radius_off    (radius_off),
     .flush_idle    (flush_idle)
   );
 
@@ -95,6 +99,7 @@ module trap_engine #(
     .band           (band),
     .intensity      (intensity),
     .radius2        (radius2),
+    .radius_off     (radius_off),
     .framing_error  (framing_error),
     .settings_valid (settings_valid),
     .settings_value (settings_value),
@@ -171,7 +176,8 @@ module trap_engine #(
     .token_radius2    (tag_radius2),
     .token_intensity  (tag_intensity),
     .token_first      (tag_first),
-    .token_last       (tag_last)
+    .token_last       (tag_last),
+    .busy             (busy)
   );
 
   // line buffer

@@ -150,7 +150,7 @@ module xprop_tb;
       failure = "a control output was unknown after reset";
     else if (!write_done || !read_done)
       failure = "a register access did not complete";
-    else if (identification[31:8] !== 24'h5452_01)
+    else if (identification[31:8] !== 24'h5452_03)
       failure = $sformatf("ID read %08h", identification);
     else if (!beat_taken)
       failure = "the input beat was not taken";
