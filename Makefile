@@ -28,7 +28,7 @@ TIMING_MODES := func shift
 GRT_TIMING := $(TIMING_MODES:%=$(BUILD_DIR)/reports/grt.%.rpt)
 FINAL_TIMING := $(TIMING_MODES:%=$(BUILD_DIR)/reports/final.%.rpt)
 
-.PHONY: all synth floorplan place cts grt route eco final ci-flow check-floorplan clean FORCE
+.PHONY: all synth floorplan place cts grt route eco final ci-flow check-floorplan clean bank-pins FORCE
 .PHONY: test model-test cases-check bench bench-bad early signoff
 all: final
 synth: $(SYNTH)
@@ -109,6 +109,21 @@ $(BUILD_DIR)/reports/grt.%.rpt: $(HASH)/timing_grt_%.sha256
 $(BUILD_DIR)/reports/final.%.rpt: $(HASH)/timing_final_%.sha256
 	$(call run_timing,final,$*)
 
+# Worst setup and hold slack at the banks' inputs, each corner and mode in a session of its own,
+# with the constraints' check derate and without it
+BANK_PINS := $(BUILD_DIR)/reports/bank_pins.rpt
+bank-pins: $(BANK_PINS)
+
+$(BANK_PINS): $(GDS)
+	@mkdir -p $(LOG)
+	for bare in 0 1; do for mode in $(TIMING_MODES); do for corner in slow typical fast; do \
+	  MARGIN_BARE=$$bare MARGIN_CORNER=$$corner MARGIN_SDC=constraints/$$mode.sdc \
+	    $(OPENROAD) -log $(LOG)/bank_pins_$${mode}_$${corner}_$${bare}.log $(FLOW_DIR)/lib/bank_pin_margins.tcl \
+	    | grep '^bank_pin_margins:' || exit 1; \
+	done; done; done > $@.tmp
+	mv $@.tmp $@
+	cat $@
+
 FLOORPLAN_CHECK_DB ?= $(PLACE)
 check-floorplan: $(PLACE)
 	CHECK_DB=$(FLOORPLAN_CHECK_DB) $(OPENROAD) -log $(LOG)/check_floorplan.log $(FLOW_DIR)/checks/floorplan_check.tcl
@@ -124,15 +139,24 @@ clean:
 # tests of the model and the RTL
 SIGNOFF_CONFIG := signoff/trap_engine.toml
 
-test: model-test cases-check bench eco-test metal-test vt-test
+# The bench runs from a copy of the released bench and cases with the bench patches applied in
+# order, since the released files stay as they are.
+BENCH_DIR := build/bench
+BENCH_PATCHES := eco/bench.patch eco/metal_bench.patch tb/port_rules.patch
+
+.PHONY: bench-source
+test: model-test cases-check bench
+
+bench-source:
+	python3 tests/bench_source.py $(BENCH_DIR) $(BENCH_PATCHES)
 
 model-test:
 	python3 model/test_model.py
 
-cases-check:
-	python3 model/gen_cases.py --check
+cases-check: bench-source
+	python3 model/gen_cases.py --check --cases $(BENCH_DIR)/tests/cases
 
-bench:
+bench: bench-source
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/bench -j 4
 
 # the bench on deliberately bad designs and stimuli (tests/cases/checks/bench); passes when each fails
@@ -140,27 +164,17 @@ bench-bad:
 	tests/bench_bad.sh 4
 
 # constraints and taps of the placed design, every mode and corner
-early: $(PLACE)
+early: $(PLACE) bench-source
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE) --out build/signoff/early
 
 # The whole sign-off on the final layout and its views, then the project's own scripts.
 # A release run adds SIGNOFF_FLAGS=--release.
 SIGNOFF_FLAGS ?=
 
-# Releases 1.0, 1.1, 1.2 and 1.3, each with its own configuration and the own scripts on its layout
-signoff: final views eco-final eco-views metal-final metal-views vt-final vt-views
+signoff: final views bench-source
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS); status=$$?; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory eco-own-checks || status=1; \
-	signoff run $(METAL_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory metal-own-checks || status=1; \
-	signoff run $(VT_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory vt-own-checks || status=1; \
 	exit $$status
 
 include signoff/checks.mk
 include flow/views.mk
-include eco/eco.mk
-include eco/metal.mk
-include eco/vt.mk

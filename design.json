@@ -43,10 +43,10 @@
     "plusargs": [
       "+test=workload",
       "+test=stalls +seed=1 +stall_in=30 +stall_out=30 +poll +hold_last=300",
-      "+test=radius1",
+      "+test=reset_rate +case=radius1",
       "+test=radius0 +seed=5 +stall_out=25 +poll",
       "+test=settings +poll",
-      "+test=onelines +seed=2 +stall_out=40 +poll",
+      "+test=flush_wait +case=onelines +seed=2 +stall_out=40 +poll",
       "+test=late +poll_edges",
       "+test=reset +seed=3 +poll",
       "+test=reset +seed=3 +verilator+rand+reset+2 +verilator+seed+18",

@@ -9,6 +9,7 @@ module ingest #(
 ) (
   input  logic        clk,
   input  logic        rst,
+  input  logic        reset_seen,
   input  logic        scan_en,
   input  logic [63:0] in_data,
   input  logic        in_valid,
@@ -110,7 +111,7 @@ module ingest #(
     end else begin
       occupancy <= occupancy_base + COUNT_BITS'(accepted);
       strips <= strips_base + 3'(first_accepted);
-      in_ready <= beat_room && strip_room;
+      in_ready <= beat_room && strip_room && !reset_seen;
       popped <= head_pop;
       released <= strip_release;
     end

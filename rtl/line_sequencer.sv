@@ -139,7 +139,8 @@ module line_sequencer #(
         flush_step = 1'b1;
       end
       default: begin
-        if (head_valid) begin
+        // A flush under way runs to its end before a waiting strip starts.
+        if (head_valid && !(flushing && pending)) begin
           beat_step = 1'b1;
         end else if (pending && (idle_expired || flushing)) begin
           if (line_real[1] || line_real[2]) begin

@@ -32,11 +32,13 @@ module trap_engine #(
 
   // reset
   logic rst;
+  logic reset_seen;
 
   reset_tree u_reset_tree (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .rst   (rst)
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .rst        (rst),
+    .reset_seen (reset_seen)
   );
 
   // registers
@@ -88,6 +90,7 @@ module trap_engine #(
   ingest u_ingest (
     .clk            (clk),
     .rst            (rst),
+    .reset_seen     (reset_seen),
     .scan_en        (scan_en),
     .in_data        (in_data),
     .in_valid       (in_valid),

@@ -103,7 +103,7 @@ own-checks-bad:
 	  CHECK_SPEF=$$bad $(CHECK_OPENROAD) signoff/checks/clock_insertion.tcl,clock_insertion: SS: port register .* from the mean clock arrival) \
 	$(call bad_input_check,leakage,7_final.odb,$(CHECK_OPENROAD) $(BAD_GENERATORS)/vt_share_slvt.tcl,\
 	  CHECK_DB=$$bad CHECK_LEAKAGE_TARGET_SS_UW=$(LEAKAGE_TARGET_SS_UW) $(CHECK_OPENROAD) signoff/checks/leakage.tcl,leakage: standard-cell leakage at SS is [0-9.]+ uW. above the target) \
-	$(call bad_input_check,gds-layers,7_final.gds,env CHECK_GDS=build/trap_engine_metal/7_final.gds klayout -zz -r $(BAD_GENERATORS)/gds_layers_m2_move.py,\
-	  klayout -zz -rd before=build/trap_engine_metal/7_final.gds -rd after=$$bad -rd "allowed=LVT SLVT" -r signoff/checks/gds_layers.py,gds_layers: M2 \(20/0\) differs) \
+	$(call bad_input_check,gds-layers,7_final.gds,env CHECK_GDS=build/trap_engine/7_final.gds klayout -zz -r $(BAD_GENERATORS)/gds_layers_m2_move.py,\
+	  klayout -zz -rd before=build/trap_engine/7_final.gds -rd after=$$bad -rd "allowed=LVT SLVT" -r signoff/checks/gds_layers.py,gds_layers: M2 \(20/0\) differs) \
 	if [ -n "$$failed" ]; then echo "FAIL own-checks-bad:$$failed"; exit 1; fi; \
 	echo "PASS own-checks-bad: every own script failed on its bad input"

@@ -33,25 +33,25 @@ reason = "scan flops and chains are stitched by placement after global placement
 workload = "test=workload"
 
 [[rebuilt]]
-committed = "views/trap_engine.lef"
+committed = "views/release-1.4/trap_engine.lef"
 built = "$views/trap_engine.lef"
 
 [[rebuilt]]
-committed = "views/trap_engine_slow.lib"
+committed = "views/release-1.4/trap_engine_slow.lib"
 built = "$views/trap_engine_slow.lib"
 
 [[rebuilt]]
-committed = "views/trap_engine_typical.lib"
+committed = "views/release-1.4/trap_engine_typical.lib"
 built = "$views/trap_engine_typical.lib"
 
 [[rebuilt]]
-committed = "views/trap_engine_fast.lib"
+committed = "views/release-1.4/trap_engine_fast.lib"
 built = "$views/trap_engine_fast.lib"
 
 [[rebuilt]]
-committed = "views/trap_engine_pins.csv"
+committed = "views/release-1.4/trap_engine_pins.csv"
 built = "$views/trap_engine_pins.csv"
 
 [[rebuilt]]
-committed = "views/trap_engine_banks.csv"
+committed = "views/release-1.4/trap_engine_banks.csv"
 built = "$views/trap_engine_banks.csv"

@@ -2,9 +2,11 @@
 # Runs the bench on each deliberately bad design or stimulus in tests/cases/checks/bench/ and passes
 # only if every one fails with the line that its patch names after "Expect:".
 #
-# Each patch is applied to a copy of the tracked files (as they are in the working tree) under
-# build/bench_bad/NAME, and signoff runs its design and bench checks there. A patch that does not
-# apply, a missing Expect line, a run that passes, or a failure with another message fails this.
+# Each patch gets a copy of the working tree's files under build/bench_bad/NAME. The bench's patched
+# copy is built there first (make bench-source), so a patch can target the RTL in rtl/ or the built
+# bench in build/bench/tb/. signoff then runs its design and bench checks in the copy. A patch that
+# does not apply, a missing Expect line, a run that passes, or a failure with another message
+# fails this.
 #
 # usage: tests/bench_bad.sh [JOBS [FOLDER OF PATCHES]]
 set -u
@@ -30,10 +32,20 @@ for patch in "${patches[@]}"; do
   fi
   rm -rf "$work"
   mkdir -p "$work"
-  git ls-files -z | xargs -0 cp --parents -t "$work"
+
+  # files not yet committed are copied too, since the copy must match the working tree
+  git ls-files -z --cached --others --exclude-standard |
+    while IFS= read -r -d '' file; do [ -e "$file" ] && printf '%s\0' "$file"; done |
+    xargs -0 cp --parents -t "$work"
+
+  if ! make --no-print-directory -C "$work" bench-source > "$work.source.log" 2>&1; then
+    echo "FAIL bench-bad: the bench copy was not built for $name, see $work.source.log"
+    failed="$failed $name"; continue
+  fi
   if ! patch -d "$work" -p1 --quiet --no-backup-if-mismatch < "$patch" > "$work.patch.log" 2>&1; then
     echo "FAIL bench-bad: $patch does not apply, see $work.patch.log"; failed="$failed $name"; continue
   fi
+
   status=0
   (cd "$work" && timeout 1800 signoff run signoff/trap_engine.toml --only design,bench \
      --out build/signoff/bench -j "$jobs") > "$work.log" 2>&1 || status=$?
