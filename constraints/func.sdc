@@ -61,6 +61,11 @@ set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
-# The line-buffer banks have a typical view only, so their arcs take 10%.
+# The line-buffer banks have a typical view only, so their arcs and checks take 10%: the
+# clock-to-output arc is 10% faster early and slower late, and each setup and hold requirement at
+# a bank input is 10% longer. The timer scales a hold check by the early factor and a setup
+# check by the late one, so both check factors are 1.10.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeram_256x64]
+set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeram_256x64]

@@ -31,7 +31,7 @@ repair_timing -setup -setup_margin $setup_margin_ps
 unset_dont_use $hold_cells
 set_timing_derate -cell_check -early $bank_hold_derate [get_lib_cells */$bank_master]
 repair_timing -hold -hold_margin $grt_hold_margin_ps -max_buffer_percent $hold_buffer_percent
-set_timing_derate -cell_check -early 1.0 [get_lib_cells */$bank_master]
+set_timing_derate -cell_check -early $bank_check_derate [get_lib_cells */$bank_master]
 set_dont_use $hold_cells
 global_route -start_incremental
 detailed_placement

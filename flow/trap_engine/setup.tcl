@@ -87,9 +87,11 @@ set port_tolerance_ps 10
 set hold_margin_ps 10
 # The first pass, repaired with a 10 ps margin at global route, kept +0.3 ps at sign-off on the
 # banks' write data and +3 ps elsewhere. The last repair keeps a little more margin, and the
-# banks' 50 ps hold time counts a fifth more for it.
+# banks' 50 ps hold time counts 30% more for it, 10 ps over the constraints' 10% check derate
+# (bank_check_derate, which the stage sets back after the repair).
 set grt_hold_margin_ps 12
-set bank_hold_derate 1.2
+set bank_hold_derate 1.3
+set bank_check_derate 1.10
 # The kit's delay cells are barred with the rest of the *xp* cells. Hold repair gets them back,
 # since the banks' 50 ps hold would take several plain buffers an input.
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
