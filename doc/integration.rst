@@ -149,9 +149,11 @@ rose. The full rules are in *Trapping engine interface*, section "Register
 port".
 
 ``rst_n`` is synchronous to ``clk`` and must be low for at least 16
-consecutive cycles with the clock running. ``in_ready``, ``out_valid`` and
-``reg_ack`` are low from the second edge after ``rst_n`` is first sampled
-low, and a transfer can happen in the first cycle after reset.
+consecutive cycles with the clock running. ``in_ready`` is low from the first
+edge after ``rst_n`` is first sampled low, and ``out_valid`` and ``reg_ack``
+from the second, so the last input beats taken are those of the first two
+edges, which reset discards. A transfer can happen in the first cycle after
+reset.
 
 
 Scan
@@ -179,7 +181,8 @@ Estimates
 =========
 
 The banks have a typical-only timing view, which is used at every corner with
-a 10% derate on its arcs. Every figure that runs through a bank is therefore
+a 10% derate on its arcs and on its setup and hold checks (a 50 ps check
+counts 55 ps). Every figure that runs through a bank is therefore
 an estimate: the bank table, the read-path slacks and the bank clock pins'
 hold margins. The bank power for IR drop is the specification's 2 mW at full
 rate per bank, added to the Liberty figure, and is an estimate too.

@@ -191,7 +191,8 @@ block working.
 
 ``STATUS[0]`` is set at an edge after the offending beat transfers, and no
 later than the edge at which the ``out_last`` beat of the strip that the
-error closes transfers. It stays set until cleared by a write of 1 or by reset.
+error closes (for a beat with both flags inside a strip, the strip that was
+open) transfers. It stays set until cleared by a write of 1 or by reset.
 
 
 Output framing
@@ -386,6 +387,8 @@ at edge m+1 is served with ``reg_ack`` rising at edge m+2.
 Transfers at edges k and k+1 still happen at the pins, but reset then clears
 their effect. An input beat taken there is lost, a register written there
 returns to its reset value, and an output beat that left there stands.
+``in_ready`` is low after edge k+1, so no input beat transfers at edge k+2.
+An output beat can also leave at edge k+2, and it stands too.
 
 A reset can meet every phase of a register access:
 
@@ -434,8 +437,9 @@ write while an ``in_first`` beat waits     Applies to the following strips,
 ``in_first`` as the idle limit expires     Order free. The block streams or
                                            flushes first, and the output
                                            data are the same.
-``FLUSH_IDLE`` written while waiting       Compared from the edge after the
-                                           write. Only timing changes.
+``FLUSH_IDLE`` written while waiting       Compared with the sequencer's
+                                           count from the second edge after
+                                           the write. Only timing changes.
 ``STATUS`` cleared as an error sets it     The error wins. Bit 0 is 1 after
                                            that edge.
 ``STATUS`` cleared before the error sets   Order free within the window

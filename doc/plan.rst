@@ -249,7 +249,10 @@ therefore emits pixels 2b-2 and 2b-1 of line y-2, and at b = 0 it emits the
 last pair of line y-3. For example, step 6 of line 5 emits pixels 10 and 11 of
 line 3, and step 0 of line 5 emits pixels 2,046 and 2,047 of line 2. The output
 is two lines and one beat (2,049 beats) behind the input, plus the fixed depth
-of the decision array and output pipeline.
+of the decision array and output pipeline. A strip whose ``in_first``
+transfers at edge m+3, the first edge after reset, comes out one cycle later,
+because the line buffer's first read is still on its way, and the output
+stays one cycle later until the input pauses.
 
 Steps stream across line boundaries with no bubble, and across strip
 boundaries too. The last two lines of a strip and one beat come out while the
@@ -263,11 +266,15 @@ Flush and the idle limit
 
 After a strip's last beat the sequencer waits for the next strip. If no
 ``in_first`` beat is available for ``FLUSH_IDLE`` consecutive cycles
-(default 1,024), it runs the flush: two lines and one step
+(default 1,024), it runs the flush, whose first step takes the last of those
+cycles, so a limit of 0 acts as 1. The sequencer counts the cycles from the
+one after it takes the strip's last beat, five edges after that beat's
+transfer while the output runs. The flush is two lines and one step
 (2,049 steps) with no input, at full rate, which completes the strip's output.
 ``ingest`` keeps taking beats up to its credits during the flush, and the next
-strip starts when the flush ends. With ``FLUSH_IDLE`` at 0 the flush starts
-in the first cycle in which no ``in_first`` beat is waiting, so the last strip
+strip starts when the flush ends, even when its first beat is already
+waiting. With ``FLUSH_IDLE`` at 0 the flush starts in the first cycle in
+which no ``in_first`` beat is waiting, so the last strip
 of a job leaves with no gap after its input. The workload run uses this
 setting to show exactly two pixels per cycle from the first output beat to
 the last.
@@ -429,8 +436,11 @@ sampled by a pin register at the east edge and then goes through one more
 register stage, duplicated for fan-out, which drives the internal active-high
 reset ``rst``. If edge k is the first rising edge that samples ``rst_n`` low,
 ``rst`` is high after edge k+1, and at edge k+2 all control registers take
-their reset values. ``in_ready``, ``out_valid`` and ``reg_ack`` are low from edge
-k+2 on. Release works the same way. If ``rst_n`` is first sampled high at edge
+their reset values. ``out_valid`` and ``reg_ack`` are low from edge k+2 on.
+``in_ready`` also takes the pin register's low ``rst_n`` and is low from edge
+k+1 on, so that no beat transfers at edge k+2, when the input registers are
+already cleared. An output beat can still leave at edge k+2, and it stands.
+Release works the same way. If ``rst_n`` is first sampled high at edge
 m, ``rst`` falls after edge m+1 and the block runs normally from edge m+2. The
 first cycle after reset is the one that begins at edge m+2, and a transfer can
 already happen in it.
@@ -501,8 +511,9 @@ Timing budgets
 ==============
 
 The clock is 1,000 ps at SS, 0.63 V, 100 C, with 30 ps of setup uncertainty,
-5% OCV on cells and nets and a 10% derate on the SRAM arcs, whose Liberty
-view is typical only. Figures that rest on the SRAM model are estimates.
+5% OCV on cells and nets and a 10% derate on the SRAM arcs and on the setup
+and hold checks at the SRAM inputs, whose Liberty view is typical only.
+Figures that rest on the SRAM model are estimates.
 
 ============================ ========== ========= ===========================
 Path                         Outside    Inside    Derivation of the inside
