@@ -311,3 +311,43 @@ V4   serious  An RVT flop needs 3 to 5 ps more D hold at   Hold and setup are ju
               swaps that the final check fails hours into  last func check.
               a release run.
 ==== ======== ============================================ ========================================== ==================== ======
+
+Port-rule mends and the banks' check derate
+===========================================
+
+Release 1.4 is a new run of the whole flow from the RTL of release 1.2 with
+two mends at the ports, and with the banks' setup and hold checks derated as
+the timing budgets state. Its changes were read against the requirements'
+reset rule, the interface's sections "Reset" and "Requests that meet", and
+the constraints. The "covered by" column names a bench run of the 1.4
+testbench or a check of the sign-off configuration
+(``signoff/trap_engine.toml``). P1 and P2 are marked pass: their runs fail
+on release 1.2's RTL and pass on 1.4's (run record *Release 1.4: port-rule
+mends and the banks' check derate*). P3 stays open until the 1.4 layout is
+timed with the derate.
+
+==== ======== ============================================ ========================================== ==================== ======
+ID   Severity Failing case                                 Fix                                        Covered by           Status
+==== ======== ============================================ ========================================== ==================== ======
+P1   serious  A strip streams at full rate and ``rst_n``   ``in_ready`` also loads 0 while the reset  the bench's reset     pass
+              falls. ``in_ready`` is cleared only by the   pin register holds a low ``rst_n``, one    monitor in every
+              internal reset, which rises after edge k+1,  edge before the internal reset, so the     run, ``reset_rate``
+              so a beat transfers at edge k+2, when the    last input beats are those of edges k and
+              input registers are already cleared. The     k+1, which the interface already says are
+              beat is lost, and if it is a strip's         lost.
+              ``in_first`` the whole strip is dropped.
+P2   serious  A one-line strip is taken while the flush    Between strips, a waiting beat takes no    ``flush_wait``       pass
+              of the strip before is in its first line.    step while a flush is under way and lines
+              The new strip runs in place of the flush's   remain to flush, so the flush runs its
+              second line, and the flushed strip's last    2,049 steps at full rate and the new strip
+              pair waits for a new ``FLUSH_IDLE`` count    starts when it ends.
+              (4,110 cycles after its last input beat
+              instead of about 3,090 at the default).
+P3   serious  The constraints derate the banks' clock-to-  Both modes add ``-cell_check`` derates of  slack (setup, hold)  open
+              output arc only. Their setup and hold checks 1.10, early and late, so each bank check   at SS, TT and FF in
+              (50 ps each, typical view) are judged bare   counts 55 ps. The global-route hold repair both modes, the bank
+              at every corner, and a register to bank      counts the banks' hold 30% longer (65 ps)  table
+              write-data hold path of release 1.0 had      and sets the constraints' 1.10 back after
+              +3.5 ps at FF, which 5 ps more turns         it.
+              negative.
+==== ======== ============================================ ========================================== ==================== ======

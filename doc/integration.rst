@@ -376,6 +376,26 @@ worst 1.2 hold paths now start at RVT registers.
 The 1.1 spares and version ties were left LVT, so a later metal-only fix
 finds the cells it was planned with.
 
+Release 1.4
+===========
+
+Release 1.4 is a new layout of release 1.2's function with two mends at
+the ports. ``in_ready`` falls one edge earlier at reset (after the first
+edge that samples ``rst_n`` low), so a parent that streams into a reset
+sees its last beats taken at that edge and the next, as the interface
+says. A strip that arrives during a flush now waits for the flush to end,
+and the flushed strip's last beat leaves about 3,090 cycles after its last
+input beat at the default ``FLUSH_IDLE`` instead of up to ``FLUSH_IDLE``
+cycles later. The register map, ``ID`` (version 0x03) and the pins are
+those of 1.2. The banks' setup and hold checks now carry the 10% derate
+of "Estimates".
+
+A new layout means new cells, places and wires, so every view changes. The
+1.4 views are not built yet, and the latest released views are those of
+1.2 in ``views/release-1.2/``. The 1.1 spares and version partner ties are
+not in the 1.4 layout.
+
+
 Rebuilding the views
 ====================
 

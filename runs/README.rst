@@ -36,6 +36,7 @@ Run                            Commit   Stage        WNS (ps)   TNS (ps)  Hold  
 `metal-eco`_ (1.2)             8ac07ae  sign-off     +35.0 (b)  0 (b)     +1.2     0         0 (c) 10,017 (e)
 `release-1.2`_                 2418827  sign-off     +35.0 (b)  0 (b)     +1.2     0         0 (c) 10,017 (e)
 `vt-eco`_ (1.3)                d8e2224  sign-off     +37.1 (b)  0 (b)     +4.8     0         0 (c) 10,017 (e)
+`port-rules`_ (1.4)            0698762  global route +5.2       0         >= 0     0         n/a   10,228
 ============================== ======== ============ ========== ========= ======== ========= ===== ============
 
 (a) placement with ideal clocks; the clock tree stage stopped.
@@ -60,6 +61,7 @@ Run                            Commit   Stage        WNS (ps)   TNS (ps)  Hold  
 .. _metal-eco: metal-eco.rst
 .. _release-1.2: release-1.2.rst
 .. _vt-eco: vt-eco.rst
+.. _port-rules: port-rules.rst
 
 Records of check runs that are not flow runs: `own-checks-bad-inputs
 <own-checks-bad-inputs.rst>`_ (each own script on a bad input),

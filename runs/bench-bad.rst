@@ -48,3 +48,41 @@ status 0 without 'BENCH FAIL'`` and exited with 1.
 Not covered: ``out_valid``, ``out_first`` or ``out_last`` high in the first
 cycle after reset were not broken one by one. They share the one condition
 and message with ``in_ready``, which was.
+
+
+Release 1.4
+===========
+
+From release 1.4 the bench runs from a patched copy in ``build/bench``, so
+``tests/bench_bad.sh`` now copies the working tree's files (tracked, and new
+ones that git does not ignore), builds that copy with ``make bench-source``
+and then applies the bad patch. A patch that breaks the stimulus targets
+``build/bench/tb/trap_engine_tb.sv``. The two patches above were rebased
+onto the 1.4 files with the same intent, and two more undo the 1.4 mends:
+
+=======================  ==========================  ==============================================
+Patch                    What it breaks              What the bench printed
+=======================  ==========================  ==============================================
+``in_ready_in_reset``    the design: ``in_ready``    ``BENCH FAIL in reset: input beat transferred
+                         ignores the reset pin       at edge 2768``, in ``reset_rate``
+                         register again
+``flush_yields``         the design: a waiting       ``BENCH FAIL flush_wait: strip 0's out_last
+                         strip takes the step ahead  left 4142 cycles after its last input beat and
+                         of a flush under way        1024 after the output beat before it``
+=======================  ==========================  ==============================================
+
+Run on 2026-12-27 from the working tree before commit e4e6f87, whose RTL,
+bench patch, design.json, script and patches the run read as they were then
+committed, at 4 jobs while the 1.4 run placed and routed::
+
+    flush_yields: bench failed as expected: BENCH FAIL flush_wait: strip 0's out_last left 4142 cycles after its last input beat and 1024 after the output beat before it
+    idle_after_reset: bench failed as expected: BENCH FAIL none of the 4 resets had an input beat taken in the first cycle after it
+    in_ready_in_reset: bench failed as expected: BENCH FAIL in reset: input beat transferred at edge 2768
+    in_ready_late: bench failed as expected: BENCH FAIL first cycle after reset: in_ready 0
+    PASS bench-bad: the bench failed on every bad design and stimulus
+
+Before design.json named the two new runs, the same script on the same
+patches said ``FAIL bench-bad: flush_yields exit status 0 without ...`` and
+the same for ``in_ready_in_reset``, and exited with 1, since the bench then
+ran neither ``reset_rate`` nor ``flush_wait``.
+
