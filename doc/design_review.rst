@@ -324,7 +324,10 @@ testbench or a check of the sign-off configuration
 (``signoff/trap_engine.toml``). P1 and P2 are marked pass: their runs fail
 on release 1.2's RTL and pass on 1.4's (run record *Release 1.4: port-rule
 mends and the banks' check derate*). P3 stays open until the 1.4 layout is
-timed with the derate.
+timed with the derate. The onelines case that rows R2 and C1 name runs in
+``flush_wait`` from 1.4, with its register writes and outputs checked as
+before but the output held ready up to strip 2's ``out_last``, and the
+radius1 case runs whole at the end of ``reset_rate``.
 
 ==== ======== ============================================ ========================================== ==================== ======
 ID   Severity Failing case                                 Fix                                        Covered by           Status
