@@ -28,7 +28,7 @@ foreach pin [get_pins -of_objects $banks -filter "direction == input"] {
   if {[get_property $pin lib_pin_name] ne "clk"} { lappend pins $pin }
 }
 
-set line [format "%-6s %-8s %-5s %5d pins" $mode $corner [expr {$bare ? "bare" : "1.10"}] [llength $pins]]
+set line [format "%-6s %-8s %-7s %5d pins" $mode $corner [expr {$bare ? "bare" : "derated"}] [llength $pins]]
 foreach side {max min} {
   set paths [find_timing_paths -to $pins -path_delay $side -group_path_count 1 -sort_by_slack]
   if {![llength $paths]} { error "bank_pin_margins: no $side path to a bank input" }
