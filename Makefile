@@ -118,7 +118,7 @@ $(BANK_PINS): $(GDS)
 	@mkdir -p $(LOG)
 	for bare in 0 1; do for mode in $(TIMING_MODES); do for corner in slow typical fast; do \
 	  MARGIN_BARE=$$bare MARGIN_CORNER=$$corner MARGIN_SDC=constraints/$$mode.sdc \
-	    $(OPENROAD) -log $(LOG)/bank_pins_$${mode}_$${corner}_$${bare}.log $(FLOW_DIR)/lib/bank_pin_margins.tcl \
+	    $(OPENROAD) -log $(LOG)/bank_pins_$${mode}_$${corner}_$${bare}.log $(FLOW_DIR)/checks/bank_pin_margins.tcl \
 	    | grep '^bank_pin_margins:' || exit 1; \
 	done; done; done > $@.tmp
 	mv $@.tmp $@
