@@ -168,20 +168,34 @@ estimated parasitics (``u_ingest.strip_weights[1]_reg`` to
 ``u_ingest.products[79]_reg``), with no negative hold slack at SS or FF
 and 64,091 cells at 53.84% utilization. Release 1.0 had +0.8 ps there.
 
-Detailed routing began at 15:57. Its first two passes took 62 and 90
-minutes::
+Detailed routing began at 15:57. Its passes went::
 
-    [INFO DRT-0199]   Number of violations = 22027.
-    [INFO DRT-0199]   Number of violations = 3326.
+    [INFO DRT-0199]   Number of violations = 22027.    (pass 0, 62 min)
+    [INFO DRT-0199]   Number of violations = 3326.     (pass 1, 91 min)
+    [INFO DRT-0199]   Number of violations = 2098.     (pass 2, 59 min)
+    [INFO DRT-0199]   Number of violations = 39.       (pass 3, 35 min)
+    [INFO DRT-0199]   Number of violations = 6.        (pass 4, 6 min)
+    [INFO DRT-0199]   Number of violations = 6.        (pass 5, 4 min)
 
-which is close to the 20,963 and 3,016 of the first routed pass of this
-design (run record *First detailed route and GDS*).
+The first three are close to the 20,963, 3,016 and 1,961 of the first
+routed pass of this design (run record *First detailed route and GDS*),
+which then went to 3 and 0. Here six markers stayed through passes 4 and 5
+(metal spacing 2 on M1 and 3 on M3, one short on M3), and the router was in
+pass 6, on stubborn tiles, at 20:30. Release 1.0's detailed route
+took 107 minutes in all on another machine; this one had taken 4 h 33 min
+by then, and its first passes ran about 7.8 threads busy, so the machine,
+not the thread count, set the pace.
 
 Not done yet
 ============
 
-When this record was last changed the router was in its third pass. The
+The run had to be stopped in the router's pass 6, so the 1.4 layout
+has no routed database. The six markers were not traced to their nets. The
 timing ECO, the final stage, the views, the sign-off of
-``signoff/trap_engine.toml``, the own scripts and ``make bank-pins`` had not
-run on the 1.4 layout, so the setup and hold margins at the bank inputs with
-the new derate, and every sign-off figure of 1.4, are not known yet.
+``signoff/trap_engine.toml``, the own scripts and ``make bank-pins`` have
+not run on the 1.4 layout, so the setup and hold margins at the bank inputs
+with the new derate, and every sign-off figure of 1.4, are not known. At
+global route, on estimated parasitics at FF, the worst bank-input hold
+slack was +21.5 ps with the derate and +26.5 ps without it (bank Y1
+``wd_in[54]``), and the worst bank-input setup +578.9 ps, from a scratch
+copy of ``flow/checks/bank_pin_margins.tcl`` that reads ``5_grt.odb``.

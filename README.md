@@ -29,10 +29,11 @@ This tree builds **release 1.4**, a new run of the whole flow, from
 synthesis to GDS, of release 1.2's function with two mends at the ports,
 and with the banks' setup and hold checks derated as the timing budgets
 say. Its first run (`make final views THREADS=8` in the main build folder, on
-the RTL, bench and constraints of commit 0698762) had placed the design,
-built the clock tree and finished global routing with no overflow, and was
-in detailed routing when this README was last changed. Release 1.4
-therefore has no final layout, views or sign-off yet. Run record: [port-rules](runs/port-rules.rst).
+the RTL, bench and constraints of commit 0698762) placed the design, built
+the clock tree and finished global routing with no overflow. Detailed
+routing took its markers from 22,027 down to 6 in 4 h 33 min on this
+machine and had to be stopped in pass 6 with those six left.
+Release 1.4 therefore has no routed layout, views or sign-off yet. Run record: [port-rules](runs/port-rules.rst).
 
 * `in_ready` now also falls while the reset pin register holds a low
   `rst_n`, one edge before the internal reset. Before, a beat offered at
@@ -65,7 +66,8 @@ estimated from global routing):
 | Worst setup, func, SS | +5.2 ps (release 1.0's global route: +0.8 ps, sign-off +35.3 ps) |
 | Hold after repair | no negative slack at SS or FF; 1,011 hold buffers inserted |
 | Global route overflow | 0 |
-| Detailed route violations | 22,027 after iteration 0, 3,326 after iteration 1 |
+| Detailed route violations | 22,027, 3,326, 2,098, 39, 6 and 6 after passes 0 to 5; stopped in pass 6 |
+| Worst bank-input hold, FF, at global route | +21.5 ps with the check derate, +26.5 ps without |
 
 Release 1.4 does not carry over what the ECO releases added to their
 layouts. The spare cells and version partner ties of 1.1 were placed by the
@@ -140,8 +142,8 @@ Releases 1.0, 1.1 and 1.2 were each closed in their release runs, and 1.3
 in its build folder, as their records say.
 
 Open: release 1.4's layout and everything judged on it: the end of
-its first run (detailed routing, the timing ECO, the final stage and the
-views), `make signoff` with its configuration (`record` needs new rows and
+its first run (detailed routing, whose last six markers were not traced,
+the timing ECO, the final stage and the views), `make signoff` with its configuration (`record` needs new rows and
 `rebuilt` the 1.4 views), the own scripts on the 1.4 layout, the margins at
 the bank pins with the new derate (`make bank-pins`), and its release run.
 Whether the setup and hold checks at the bank inputs close with the derate
