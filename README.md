@@ -73,8 +73,9 @@ Release 1.4 does not carry over what the ECO releases added to their
 layouts. The spare cells and version partner ties of 1.1 were placed by the
 1.1 ECO stage, which a new run does not run, so a later metal-only change to
 1.4 has no spares. The 1.3 Vt swaps are not made, so the cells are as
-synthesis chose them (98.8% LVT, 0.8% SLVT and 0.4% RVT after global route) and the standard-cell leakage is back near
-1.2's. `ID` still reads version 0x03, the value that the locked bench
+synthesis chose them (98.8% LVT, 0.8% SLVT and 0.4% RVT after global
+route), and the leakage that 1.3 recovered is not recovered (not measured
+on 1.4). `ID` still reads version 0x03, the value that the locked bench
 expects, so software can't tell 1.4 from 1.2 or 1.3 by that register.
 
 The 1.0 to 1.3 layouts are built and signed off by `make signoff` at commit
@@ -92,10 +93,10 @@ fixed at 260.06 x 173.34 um of core (die 263.30 x 176.58 um), which the
 locked outline goals check. Later RTL changes need a reason from a report, a
 review or a failing test, which the two 1.4 mends have.
 
-Figures below come from the 1.4 run in the main build folder (release 1.0's run, commit 5d5ee8e,
-unless the run column says otherwise, since release 1.4 has no sign-off
-yet. Release 1.2's figures differ from them by at most 0.6 ps of slack
-([release-1.2](runs/release-1.2.rst))).
+The figures in the table below come from release 1.0's run, commit
+5d5ee8e, unless the run column says otherwise, since release 1.4 has no
+sign-off yet. Release 1.2's differ from them by at most 0.6 ps of slack
+([release-1.2](runs/release-1.2.rst)).
 The project's own scripts each fail on a deliberately bad input (`make
 own-checks-bad`, [record](runs/own-checks-bad-inputs.rst)). The banks have a
 typical-only timing view, derated by 10% on its arcs and checks, so the bank
