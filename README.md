@@ -96,7 +96,8 @@ review or a failing test, which the two 1.4 mends have.
 The figures in the table below come from release 1.0's run, commit
 5d5ee8e, unless the run column says otherwise, since release 1.4 has no
 sign-off yet. Release 1.2's differ from them by at most 0.6 ps of slack
-([release-1.2](runs/release-1.2.rst)).
+([release-1.2](runs/release-1.2.rst)). Both judged the bank inputs' setup
+and hold checks without the 10% check derate.
 The project's own scripts each fail on a deliberately bad input (`make
 own-checks-bad`, [record](runs/own-checks-bad-inputs.rst)). The banks have a
 typical-only timing view, derated by 10% on its arcs and checks, so the bank
