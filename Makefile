@@ -22,13 +22,14 @@ CTS := $(BUILD_DIR)/4_cts.odb
 GRT := $(BUILD_DIR)/5_grt.odb
 ROUTE := $(BUILD_DIR)/6_route.odb
 ECO := $(BUILD_DIR)/6_eco.odb
+SLEW := $(BUILD_DIR)/6_slew.odb
 FINAL := $(BUILD_DIR)/7_final.odb
 GDS := $(BUILD_DIR)/7_final.gds
 TIMING_MODES := func shift
 GRT_TIMING := $(TIMING_MODES:%=$(BUILD_DIR)/reports/grt.%.rpt)
 FINAL_TIMING := $(TIMING_MODES:%=$(BUILD_DIR)/reports/final.%.rpt)
 
-.PHONY: all synth floorplan place cts grt route eco final ci-flow check-floorplan clean bank-pins FORCE
+.PHONY: all synth floorplan place cts grt route eco slew final ci-flow check-floorplan clean bank-pins FORCE
 .PHONY: test model-test cases-check bench bench-bad early signoff
 all: final
 synth: $(SYNTH)
@@ -38,6 +39,7 @@ cts: $(CTS)
 grt: $(GRT) $(GRT_TIMING)
 route: $(ROUTE)
 eco: $(ECO)
+slew: $(SLEW)
 final: $(GDS) $(FINAL_TIMING)
 
 # Each stage depends on a hash of its inputs that changes only with their content.
@@ -51,7 +53,8 @@ $(HASH)/cts.sha256: $(FLOW_DIR)/stages/cts.tcl $(FLOW_DIR)/$(DESIGN)/clock.tcl $
 $(HASH)/grt.sha256: $(FLOW_DIR)/stages/grt.tcl $(LIBRARY) $(SETUP) $(SDC_FILE) $(CTS)
 $(HASH)/route.sha256: $(FLOW_DIR)/stages/route.tcl $(LIBRARY) $(SETUP) $(SDC_FILE) $(GRT)
 $(HASH)/eco.sha256: $(FLOW_DIR)/stages/eco.tcl $(FLOW_DIR)/$(DESIGN)/eco.tcl $(LIBRARY) $(SETUP) $(SDC_FILE) constraints/shift.sdc $(ROUTE)
-$(HASH)/final.sha256: $(FLOW_DIR)/stages/final.tcl $(FLOW_DIR)/$(DESIGN)/eco.tcl $(LIBRARY) $(SETUP) $(SDC_FILE) $(ECO)
+$(HASH)/slew.sha256: $(FLOW_DIR)/stages/slew.tcl $(FLOW_DIR)/$(DESIGN)/eco.tcl $(LIBRARY) $(SETUP) $(SDC_FILE) $(ECO)
+$(HASH)/final.sha256: $(FLOW_DIR)/stages/final.tcl $(FLOW_DIR)/$(DESIGN)/eco.tcl $(LIBRARY) $(SETUP) $(SDC_FILE) $(SLEW)
 
 # Each stage records its run time and peak memory beside its log.
 run_stage = @mkdir -p $(LOG) && /usr/bin/time -f "$(1) %e s %M kB" -o $(LOG)/$(1).time \
@@ -89,6 +92,9 @@ $(ECO): $(HASH)/eco.sha256
 	  $(OPENROAD) -log $(LOG)/eco_shift.log $(FLOW_DIR)/stages/eco.tcl
 	ECO_STEP=check ECO_INPUT=6_eco_shift.odb ECO_OUTPUT=6_eco.odb /usr/bin/time -f "eco %e s %M kB" -o $(LOG)/eco.time \
 	  $(OPENROAD) -log $(LOG)/eco.log $(FLOW_DIR)/stages/eco.tcl
+
+$(SLEW): $(HASH)/slew.sha256
+	$(call run_stage,slew)
 
 $(GDS): $(HASH)/final.sha256
 	$(call run_stage,final)

@@ -1,4 +1,4 @@
-# Final stage: 6_eco.odb to 7_final.odb, the netlist, DEF, GDS, parasitics and a layout picture
+# Final stage: 6_slew.odb to 7_final.odb, the netlist, DEF, GDS, parasitics and a layout picture
 
 source $::env(FLOW_DIR)/lib/platform.tcl
 source $::env(FLOW_DIR)/lib/report.tcl
@@ -9,7 +9,7 @@ set ::clock_tree_built 1
 
 read_platform
 read_eco_liberty
-read_stage $build/6_eco.odb
+read_stage $build/6_slew.odb
 
 # Views are written ahead of extraction, which drops the router's patches.
 save_stage $build/7_final.odb
