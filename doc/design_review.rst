@@ -323,8 +323,11 @@ the constraints. The "covered by" column names a bench run of the 1.4
 testbench or a check of the sign-off configuration
 (``signoff/trap_engine.toml``). P1 and P2 are marked pass: their runs fail
 on release 1.2's RTL and pass on 1.4's (run record *Release 1.4: port-rule
-mends and the banks' check derate*). P3 stays open until the 1.4 layout is
-timed with the derate. The onelines case that rows R2 and C1 name runs in
+mends and the banks' check derate*). P3 is marked pass: the 1.4 layout was
+signed off with the derate in both modes, and its worst bank-input margins
+are +331.4 ps setup (bank D1 address, SS) and +4.1 ps hold (bank Y3 write
+data, FF), against +336.4 and +9.1 ps without the derate (``make
+bank-pins`` on the 1.4 layout, same record). The onelines case that rows R2 and C1 name runs in
 ``flush_wait`` from 1.4, with its register writes and outputs checked as
 before but the output held ready up to strip 2's ``out_last``, and the
 radius1 case runs whole at the end of ``reset_rate``.
@@ -346,7 +349,7 @@ P2   serious  A one-line strip is taken while the flush    Between strips, a wai
               pair waits for a new ``FLUSH_IDLE`` count    starts when it ends.
               (4,110 cycles after its last input beat
               instead of about 3,090 at the default).
-P3   serious  The constraints derate the banks' clock-to-  Both modes add ``-cell_check`` derates of  slack (setup, hold)  open
+P3   serious  The constraints derate the banks' clock-to-  Both modes add ``-cell_check`` derates of  slack (setup, hold)  pass
               output arc only. Their setup and hold checks 1.10, early and late, so each bank check   at SS, TT and FF in
               (50 ps each, typical view) are judged bare   counts 55 ps. The global-route hold repair both modes, the bank
               at every corner, and a register to bank      counts the banks' hold 30% longer (65 ps)  table

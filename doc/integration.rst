@@ -390,10 +390,42 @@ cycles later. The register map, ``ID`` (version 0x03) and the pins are
 those of 1.2. The banks' setup and hold checks now carry the 10% derate
 of "Estimates".
 
-A new layout means new cells, places and wires, so every view changes. The
-1.4 views are not built yet, and the latest released views are those of
-1.2 in ``views/release-1.2/``. The 1.1 spares and version partner ties are
-not in the 1.4 layout.
+A new layout means new cells, places and wires. The 1.4 views are in
+``views/release-1.4/``, built from the 1.4 layout by the same scripts and
+signed off with it (run record *Release 1.4: port-rule mends and the
+banks' check derate*). The pin file is byte for byte that of 1.2, so the
+outline, pins, pin order, layers, supply straps and clock entry are
+unchanged. The LEF abstract differs only in the top edge of its layer
+obstructions (y = 175.829 um against 175.901 um). The Liberty models at SS,
+TT and FF and the bank table are new: a parent that closed timing on the
+1.2 models must time again with these. The GDS, netlist, SPEF and SDC are
+built into ``build/trap_engine/views/``. The 1.1 spares and version
+partner ties are not in the 1.4 layout.
+
+Figures of the 1.4 layout that differ from those given above for 1.0:
+
+=====================================  ==========================================
+Figure                                 1.4
+=====================================  ==========================================
+Clock arrival at the registers, min /  SS 343.4 / 364.3 / 445.6, TT 259.9 /
+mean / max (ps)                        273.3 / 325.8, FF 211.5 / 222.0 / 258.3
+Port registers from the mean (ps)      SS -18.5 / +18.9, TT -11.3 / +13.3,
+                                       FF -7.9 / +9.4
+Worst setup and hold at the bank       setup +331.4 (SS), +502.1 (TT), +597.1
+inputs, with the check derate (ps)     (FF); hold +62.0, +32.2, +4.1
+Bank table                             worst +331.4 ps (bank D1 address),
+                                       read +431.0 ps (bank C0), longest read
+                                       bit 197.0 um
+Power on the workload, TT              120.1 mW, of which the banks 97.2 mW
+Static IR drop inside the block        1.37% of VDD, 1.44% of VSS
+=====================================  ==========================================
+
+The clock figures are from ``make clock-insertion`` (259 port registers),
+the bank-input margins from ``make bank-pins``, and power and IR drop from
+sign-off, all on the 1.4 layout. With 1.37% of VDD inside the block, the
+parent's grid may take at most 1.63% (VDD) and 1.56% (VSS) down to the
+block's pins. The bank write-data hold at FF (+4.1 ps) is the smallest
+bank-pin margin, with the 10% check derate of "Estimates" in it.
 
 
 Rebuilding the views

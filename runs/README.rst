@@ -38,6 +38,7 @@ Run                            Commit   Stage        WNS (ps)   TNS (ps)  Hold  
 `vt-eco`_ (1.3)                d8e2224  sign-off     +37.1 (b)  0 (b)     +4.8     0         0 (c) 10,017 (e)
 `port-rules`_ (1.4)            0698762  global route +5.2       0         >= 0     0         n/a   10,228
 `port-rules`_ (1.4)            0698762  DRT stopped  n/a        n/a       n/a      n/a       6 (c) n/a
+`port-rules`_, second route    3be608f  sign-off     +48.6 (b)  0 (b)     +0.9     0         0 (c) 10,049 (e)
 ============================== ======== ============ ========== ========= ======== ========= ===== ============
 
 (a) placement with ideal clocks; the clock tree stage stopped.

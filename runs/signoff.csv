@@ -1,19 +1,19 @@
 name,figure,value
 trap_engine,bench_cycles,15901
 trap_engine,bench_pixels_per_cycle,2
-trap_engine,cell_area_um2,9954.13
+trap_engine,cell_area_um2,10049.2
 trap_engine,core_area_um2,45079.5
 trap_engine,die_area_um2,46494.2
 trap_engine,die_aspect,1.49113
 trap_engine,excepted_endpoints,0
 trap_engine,exceptions,2
-trap_engine,hold_slack_ns,0.001782
+trap_engine,hold_slack_ns,0.000949
 trap_engine,period_ns,1
-trap_engine,power_mw,119.971
-trap_engine,setup_slack_ns,0.035334
-trap_engine,synth_cells,49502
-trap_engine,timed_endpoints,62468
-trap_engine,wire_length_um,510910
+trap_engine,power_mw,120.079
+trap_engine,setup_slack_ns,0.048623
+trap_engine,synth_cells,49710
+trap_engine,timed_endpoints,62472
+trap_engine,wire_length_um,515687
 trap_engine_eco,bench_cycles,15901
 trap_engine_eco,bench_pixels_per_cycle,2
 trap_engine_eco,cell_area_um2,10016.8
