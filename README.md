@@ -249,12 +249,10 @@ The test command, which CI runs through `.ci/run`:
 It runs the model's own tests, builds the bench's patched copy in
 `build/bench`, regenerates the bench cases from the model and compares them
 with that copy, and runs `signoff` on the RTL (lock, design, bench, coverage
-and mutants). `.ci/run` passed on a clean clone of commit 1b89176 with an
-empty HOME (3 passed, 0 failed: `make test` 350 s, flow through placement
-799 s, early sign-off 119 s, at `THREADS=6`, while the 1.4 run routed on
-the same machine). The later commits add the slew repair stage after
-detailed routing, the 1.4 views, figures and documents, none of which the
-CI run reaches, and `.ci/run` has not been run on them here. Other targets:
+and mutants). `.ci/run` passed on a clean clone of commit 748620c with an
+empty HOME (3 passed, 0 failed: `make test` 299 s, flow through placement
+697 s, early sign-off 121 s, at `THREADS=6`). The later commits change only
+the README. Other targets:
 
 | target | what it does |
 |---|---|
